@@ -140,7 +140,7 @@ include flow/pnr.mk
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-.PHONY: check-rules scan-final xstate sram-margin-final power-sources signoff
+.PHONY: check-rules check-supply scan-final xstate sram-margin-final power-sources signoff
 
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -150,6 +150,12 @@ OR_PYTHON    = openroad -python -no_init -no_splash -exit
 check-rules: $(FINAL_ODB)
 	RULES_DB=$(FINAL_ODB) RULES_REPORT=$(BUILD_DIR)/reports/check_rules.rpt \
 	    $(OR_PYTHON) scripts/check_rules.py
+
+# Supply pieces and ring pins, which the grid check of signoff cannot judge
+# while the chip's met5 joins the SRAM rings
+check-supply: $(FINAL_ODB)
+	SUPPLY_DB=$(FINAL_ODB) SUPPLY_REPORT=$(BUILD_DIR)/reports/check_supply.rpt \
+	    openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
 scan-final: $(FINAL_ODB)
 	tests/scan/run.sh $(FINAL_ODB) $(BUILD_DIR)/scan_final
@@ -173,6 +179,7 @@ signoff: $(FINAL_GDS)
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-rules       || failed="$$failed check-rules"; \
+	$(MAKE) --no-print-directory check-supply      || failed="$$failed check-supply"; \
 	$(MAKE) --no-print-directory scan-final        || failed="$$failed scan-final"; \
 	$(MAKE) --no-print-directory xstate            || failed="$$failed xstate"; \
 	$(MAKE) --no-print-directory sram-margin-final || failed="$$failed sram-margin-final"; \

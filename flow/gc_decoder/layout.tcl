@@ -43,19 +43,21 @@ set repair_after_global_route 0
 # ----------------------------------------------------------------------------
 
 # Share of each layer's tracks that global routing leaves to the detailed
-# router, since pin access crowds the lower layers. With 0.45, 0.35 and 0.1
-# the decision channel and the passage above it overflowed by 4,985.
+# router, since pin access crowds the lower layers. With 0.30, 0.20 and 0.05
+# the passage at the notch corner kept 470 overflow and long detours that
+# cost the lane paths 2.4 ns. Usage is a quarter of the tracks, so met3 and
+# met4 keep all of theirs.
 set layer_adjustments {
-    met1 0.30
-    met2 0.20
-    met3 0.05
-    met4 0.05
+    met1 0.20
+    met2 0.10
+    met3 0.0
+    met4 0.0
 }
+set routing_layers      {met1 met2 met3 met4}
 set clock_layers        {met3 met4}
 set congestion_passes   30
 
-# About twenty gcells of the decision channel stay one track over after the
-# clock tree, and are left to the detailed router.
+# Any gcell left over is passed to the detailed router
 set allow_congestion    1
 
 set diode_cell          sky130_fd_sc_hd__diode_2
