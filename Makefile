@@ -140,7 +140,7 @@ include flow/pnr.mk
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-.PHONY: check-rules check-supply scan-final xstate sram-margin-final power-sources signoff
+.PHONY: check-rules check-supply negative scan-final xstate sram-margin-final power-sources signoff
 
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -167,6 +167,13 @@ sram-margin-final: $(FINAL_ODB)
 	SRAM_DESIGN=$(FINAL_ODB) SRAM_PARASITICS=$(BUILD_DIR)/final/$(DESIGN).spef SRAM_CLOCKS=propagated \
 	    SRAM_REPORT=$(BUILD_DIR)/sram/final.rpt \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/sram_capture_margin.tcl
+
+# Each own check on a broken copy of its input, where it must fail
+negative: $(PLACED_ODB)
+	tests/xstate/negative.sh build/negative
+	tests/scan/negative.sh $(PLACED_ODB) build/negative
+	tests/sram_margin/run.sh $(PLACED_ODB) build/negative
+	tests/supply/run.sh $(PLACED_ODB) build/negative/supply
 
 # Feed points of the sign-off's IR-drop run, generated from the floorplan's
 # supply pins and committed

@@ -152,6 +152,12 @@ VSS pin shapes (24 in all) for the chip's met5 to drop onto. The chip's met5
 grid is assumed horizontal at a 180 um pitch, so it crosses every third strap
 of each supply and at least two points of every ring side.
 
+Within the block each supply net is therefore in seven pieces, the
+standard-cell grid and one ring for each SRAM, which only the chip's met5
+joins. ``make check-supply`` checks that the grid is one piece with its own
+strap pins once the rings are set aside, and that every ring side is a
+block pin on met4.
+
 6. Clock Trees
 ==============
 
@@ -176,8 +182,9 @@ takes off one net at a time.
 7. Routing
 ==========
 
-Signals route on met1 to met4. Global routing leaves 30%, 20%, 5% and 5% of
-the met1 to met4 tracks to the detailed router. Setup is repaired at ss and
+Signals route on met1 to met4. Global routing leaves 20% of the met1 tracks
+and 10% of the met2 tracks to the detailed router for pin access, and keeps
+every track of met3 and met4. Every routing layer is blocked over the notch. Setup is repaired at ss and
 hold at ff after the clock tree, with ``scan_en`` left free in the flow so
 that shift paths get hold repair too. Antenna diodes are added after
 detailed routing, and the SRAMs' input pins carry an antenna gate area in
