@@ -182,10 +182,18 @@ takes off one net at a time.
 7. Routing
 ==========
 
-Signals route on met1 to met4. Global routing leaves 20% of the met1 tracks
-and 10% of the met2 tracks to the detailed router for pin access, and keeps
-every track of met3 and met4. Every routing layer is blocked over the notch. Setup is repaired at ss and
-hold at ff after the clock tree, with ``scan_en`` left free in the flow so
-that shift paths get hold repair too. Antenna diodes are added after
-detailed routing, and the SRAMs' input pins carry an antenna gate area in
-the flow's copies of their LEFs.
+Signals route on met1 to met4. Global routing leaves 30%, 20%, 5% and 5% of
+the met1 to met4 tracks to the detailed router, and passes the overflow that
+remains at the notch corner to it. The polygon die blocks every layer over
+the notch.
+Setup is repaired at ss and hold at ff after the clock tree, with
+``scan_en`` left free in the flow so that shift paths get hold repair too.
+Antenna diodes are added after detailed routing, and the SRAMs' input pins
+carry an antenna gate area in the flow's copies of their LEFs.
+
+The routed block is extracted in a session of its own (``make extract``),
+since extraction drops the router's patches from the database. The ECO
+stage (``make eco``) repairs clock roots, slew, setup and hold on those
+parasitics, legalizes only new and resized cells, removes the wires of
+every net whose pins changed and routes them again. The final database is
+taken from routing unless ``FINAL_SOURCE=5_3_eco`` is given.

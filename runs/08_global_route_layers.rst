@@ -22,12 +22,15 @@ overflowing gcells, and the global router had taken them around the
 congestion. The congestion report also showed one net routed through notch
 gcells of no capacity, which lie outside the die.
 
-Fix
-===
+Change
+======
 
-The global router now keeps all tracks of met3 and met4 and leaves 20% of
-met1 and 10% of met2 to pin access. Usage is a quarter of the tracks, so the
-detailed router keeps room. Every routing layer is blocked over the notch.
+The global router was set to keep all tracks of met3 and met4 and to leave
+20% of met1 and 10% of met2 to pin access, since usage was a quarter of the
+tracks. The floorplan's polygon die already blocks every
+layer over the notch, which is why the global router gives it no capacity.
+Routing obstructions added there again changed nothing (second row below),
+so none are added.
 
 Trials
 ======
@@ -47,25 +50,26 @@ parasitics, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 470
      - -2.756
      - -0.140
-   * - The same, notch blocked
+   * - The same, with obstructions added over the notch
      - 470
      - -2.756
      - -0.140
-   * - The same, notch blocked, ``-critical_nets_percentage 10``
+   * - The same, obstructions added, ``-critical_nets_percentage 10``
      - 470
      - -2.756
      - -0.140
-   * - Adjustments 0.20, 0.10, 0, 0, notch blocked, ``-critical_nets_percentage 10``
+   * - Adjustments 0.20, 0.10, 0, 0, obstructions added, ``-critical_nets_percentage 10``
      - 0
      - -1.591
      - -0.007
-   * - Adjustments 0.20, 0.10, 0, 0, notch blocked (taken)
+   * - Adjustments 0.20, 0.10, 0, 0, obstructions added
      - 0
      - -1.591
      - -0.007
 
 The option ``-critical_nets_percentage`` changed nothing in either pair, so
-it is not used. Usage of the taken settings was 31.8% on met1, 27.0% on
+it is not used. The adjustments of the last row were taken, without the
+added obstructions. Usage of the taken settings was 31.8% on met1, 27.0% on
 met2, 22.2% on met3 and 9.5% on met4. Total global-route wire length was
 6.16 m with 757,516 vias.
 
@@ -85,8 +89,11 @@ removed, so it misses by 1.59 ns before any repair on routed parasitics.
   19.62   data required time
   -1.59   slack (VIOLATED)
 
-Not checked here
-================
+Outcome
+=======
 
-The trials were judged at global routing only. Detailed routing, antennas
-and extracted timing of the taken settings are in the next record.
+The trials were judged at global routing only. Detailed routing of the
+taken settings did not converge, nor did it with 30% and 20% left on met1
+and met2 (run 10), so the flow went back to run 06's settings. The
+placement around the notch corner has to change before met3 and met4 can
+give up their reserve.

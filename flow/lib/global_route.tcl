@@ -28,22 +28,6 @@ foreach net [$block getNets] {
 }
 utl::report "Non-default rule taken off $plain_nets clock nets."
 
-# Global routing gives the notch no capacity, yet the first global routing
-# still ran a net through it. Every routing layer is blocked over the notch,
-# so that neither router can use it, one spacing clear of its edges so that
-# the pins there keep their own.
-source $build_dir/outline.tcl
-set units       [$block getDbUnitsPerMicron]
-set half_width  [expr {$outline_width / 2.0}]
-set half_height [expr {$outline_height / 2.0}]
-foreach name $routing_layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set gap   [$layer getSpacing]
-    odb::dbObstruction_create $block $layer \
-        [expr {round($half_width * $units) + $gap}] [expr {round($half_height * $units) + $gap}] \
-        [expr {round($outline_width * $units)}] [expr {round($outline_height * $units)}]
-}
-
 set_routing_layers \
     -signal [join $signal_layers -] \
     -clock  [join $clock_layers -]
