@@ -182,7 +182,7 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb
 
 # Every check on the block built from a clean checkout. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) views
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-rules       || failed="$$failed check-rules"; \

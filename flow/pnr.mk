@@ -39,7 +39,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: rules floorplan place check-floorplan cts global-route route final gds
+.PHONY: rules floorplan place check-floorplan cts global-route route extract eco final views gds
 
 rules:           $(BUILD_DIR)/rules/bands.tcl
 floorplan:       $(BUILD_DIR)/2_floorplan.odb
@@ -47,6 +47,8 @@ place:           $(BUILD_DIR)/3_place.odb
 cts:             $(BUILD_DIR)/4_cts.odb
 global-route:    $(BUILD_DIR)/5_1_global_route.odb
 route:           $(BUILD_DIR)/5_2_route.odb
+extract:         $(BUILD_DIR)/5_2_route.spef
+eco:             $(BUILD_DIR)/5_3_eco.odb
 final:           $(BUILD_DIR)/final/$(DESIGN).odb
 gds:             $(BUILD_DIR)/final/$(DESIGN).gds
 
@@ -106,9 +108,37 @@ $(eval $(call stage,4_cts,flow/lib/cts.tcl,$(BUILD_DIR)/3_place.odb,$(LAYOUT_INP
 $(eval $(call stage,5_1_global_route,flow/lib/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_INPUTS) $(SDC_INPUTS)))
 $(eval $(call stage,5_2_route,flow/lib/detail_route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_INPUTS),$(ROUTE_THREADS)))
 
-$(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/5_2_route.odb flow/lib/finish.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database
+$(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)
+	@mkdir -p $(BUILD_DIR)/logs
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/lib/extract.tcl
+
+$(eval $(call stage,5_3_eco,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,$(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
+
+# The final database comes straight from routing, or from the ECO stage
+# with FINAL_SOURCE=5_3_eco
+FINAL_SOURCE  ?= 5_2_route
+export FINAL_SOURCE
+
+$(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/lib/finish.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)
 	@mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_final.log flow/lib/finish.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty view is written in a session of its own
+VIEW_INPUTS = $(BUILD_DIR)/final/$(DESIGN).odb flow/lib/views.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)
+
+$(BUILD_DIR)/final/$(DESIGN)_ss_100C_1v60.lib $(BUILD_DIR)/final/$(DESIGN).lef &: $(VIEW_INPUTS)
+	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_slow.log flow/lib/views.tcl
+
+$(BUILD_DIR)/final/$(DESIGN)_ff_n40C_1v95.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_fast.log flow/lib/views.tcl
+
+views: $(BUILD_DIR)/final/$(DESIGN)_ss_100C_1v60.lib $(BUILD_DIR)/final/$(DESIGN)_ff_n40C_1v95.lib $(BUILD_DIR)/final/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
 # GDS

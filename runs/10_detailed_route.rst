@@ -90,3 +90,59 @@ Since neither new setting converged in time, run 06's global routing (30%,
 corner, -2.756 ns setup on global-route parasitics), which run 07 had routed clean
 in 43 passes, was routed in detail again, on 8 threads, beside the stalled
 run.
+
+It routed clean in 43 passes, as in run 07, and again found 633 antenna nets.
+Its antenna repair round was stopped for time, and the final database,
+GDS, netlists, SPEF and both Liberty views were made from the first clean
+routing (``make gds views FINAL_SOURCE=5_2_1_route``). The layout picture
+is ``doc/figures/final_layout.png``.
+
+Sign-off
+========
+
+The whole ``signoff run signoff/gc_decoder.toml`` ran on that GDS, in both
+modes at all corners, in 32 minutes on 12 jobs. The verdict was FAIL, with
+22 checks passed. The failed items are listed in ``signoff/pending``. The
+following lines are from the report.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1658 s
+   PASS  routing      6 of 6 items passed, 612 s
+   FAIL  lvs          opens: VDD is in 7 pieces, ... VSS is in 7 pieces
+   FAIL  grid         connected/VDD, connected/VSS
+   ERROR ir           VDD is not in one piece; see the check grid
+   FAIL  antenna      633 nets break an antenna rule (ratio 960.55, at most 400)
+   FAIL  slack        setup/func/ss_100C_1v60 -2.2718 ns, 1882 of 28226 endpoints
+                      hold/func/ss_100C_1v60 -0.21612 ns, 19 endpoints
+                      hold/func/ff_n40C_1v95 -0.11005 ns, 44 endpoints
+   FAIL  clocks       port_skew 0.6814 ns (at most 0.5), clock slew 738 ps at tt
+   FAIL  electrical   2930 slew pins over at ss, 13 capacitance pins,
+                      rst_core_n with no port buffer
+   PASS  power        112.78 mW
+
+The project's own checks on the same final database gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-supply``
+     - pass: grid in one piece with 74 strap pins for each supply, every ring side a pin
+   * - ``make scan-final``
+     - pass: 9 chains shifted in 1,653 cycles
+   * - ``make xstate``
+     - pass on three seeds
+   * - ``make sram-margin-final``
+     - fail: ``u_llr1.u_sram`` port 1 hold margin -0.003 ns on routed parasitics
+   * - ``make check-rules``
+     - did not run: ``scripts/check_rules.py`` stops at ``odb.dbShape_getViaBoxes``, whose Python binding wants a vector argument, on the first via of a routed net
+
+Not run
+=======
+
+The ECO stage (``flow/lib/eco.tcl``) and the separate extraction
+(``flow/lib/extract.tcl``) are written and have not run. The final report's
+own slack (``reports/6_final.rpt``, setup +0.958 ns at ss) disagrees with
+sign-off's -2.272 ns and has not been explained.

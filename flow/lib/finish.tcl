@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-read_corner_stage 5_2_route
+read_corner_stage $::env(FINAL_SOURCE)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,0 +1,165 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_corner_stage 5_2_route
+set ::clock_tree_built 1
+read_flow_constraints
+source $rules_dir/padding.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The routed block's extraction, from a session of its own, since
+# extraction drops the router's patches from the database
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+}
+
+set report_file $report_dir/5_3_eco.rpt
+file delete $report_file
+set report [open $report_file a]
+puts $report "before"
+close $report
+report_corner_slack $report_file
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# What each instance and net looked like, to find the nets to reroute
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+set_routing_layers \
+    -signal [join $signal_layers -] \
+    -clock  [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Routed wires slow the clock roots and leave slews over the SDC's limit
+repair_clock_nets
+repair_design
+repair_timing -setup \
+    -setup_margin $setup_margin \
+    -repair_tns 100 \
+    -max_passes $repair_passes
+repair_timing -hold \
+    -hold_margin $hold_margin \
+    -max_buffer_percent 5
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net whose pins changed, moved or were resized are
+# removed, so that the routers lay them again
+set changed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name  [$net getName]
+    set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getName]
+        if {![dict exists $cells_before $cell] ||
+            [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            set dirty 1
+        }
+    }
+    if {$dirty} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+utl::report "ECO nets to reroute: $changed"
+
+global_route -end_incremental \
+    -congestion_report_file $report_dir/5_3_congestion.rpt \
+    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -droute_end_iter $route_end_passes \
+    -output_drc $report_dir/5_3_eco_drc.rpt \
+    -verbose 1
+
+# Rerouted nets can break the antenna ratio again
+set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
+if {$violations > 0} {
+    repair_antennas $diode_cell -iterations $antenna_passes -ratio_margin $antenna_margin
+    global_connect
+    detailed_route \
+        -droute_end_iter $route_end_passes \
+        -output_drc $report_dir/5_3_eco_drc.rpt \
+        -verbose 1
+    set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
+}
+utl::report "Antenna violations after the ECO: $violations"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+write_stage 5_3_eco
+
+# The database is written ahead of extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/5_3_eco.spef
+}
+set report [open $report_file a]
+puts $report "after, cells [llength [$block getInsts]]"
+close $report
+report_corner_slack $report_file
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/5_3_paths.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $report_dir/5_3_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report_dir/5_3_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_electrical.rpt
+utl::report [exec cat $report_file]
