@@ -105,6 +105,50 @@ with placement estimates unless the row names global routes.
      - 0 after 43 passes
      - 152,085 instances and 633 antenna nets
 
+   * - 08, met3 and met4 kept
+     - global routing, global-route parasitics
+     - -1.591
+     - not read
+     - -0.007
+     - 0
+     - not run
+     - 152,085 instances
+   * - 10, met1 and met2 at 20%, 10%
+     - detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,122 after 10 passes
+     - 152,085 instances
+   * - 10, met1 and met2 at 30%, 20%
+     - detailed routing, stopped
+     - not read (-2.260 at global routing)
+     - not read
+     - not read
+     - 0
+     - 384 after 16 passes
+     - 152,085 instances
+   * - 10, run 06's settings
+     - sign-off of the routed GDS
+     - -2.272
+     - -460.3
+     - -0.216 (ss), -0.110 (ff)
+     - 470
+     - 0, 633 antenna nets
+     - 78,147 synthesized cells, 112.78 mW
+   * - 11, 6.0 ns mapping target
+     - global routing, global-route parasitics
+     - -1.022
+     - not read
+     - -0.052
+     - 0
+     - not run
+     - 151,381 instances
+
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
-``05_clock_tree.rst``, ``06_global_route.rst``, ``07_detailed_route.rst``.
+``05_clock_tree.rst``, ``06_global_route.rst``, ``07_detailed_route.rst``,
+``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
+``10_detailed_route.rst``, ``11_mapping_target.rst``. Run 09 measured
+synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

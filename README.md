@@ -10,7 +10,7 @@ an L-shaped outline with six SRAM macros, under the chip's manufacturability
 rules (met4 bands reserved for the chip, padding of scan and wide cells,
 clock trunks on met3 and met4).
 
-![Placed layout with clock trees, run 05](doc/figures/clock_tree.png)
+![Final layout, first full pass (run 10)](doc/figures/final_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
@@ -20,32 +20,39 @@ interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the first full
-pass has reached detailed routing. The figures below come from commit
-`2e1af33` and its runs, and name the run that made each. A CI dry run of
-commit `23beba8` in a clean clone passed (4 passed, 0 failed). Timing after the
-clock tree uses propagated clocks with placement estimates, and every
-figure through an SRAM rests on its typical-only view, so it is an
-estimate.
+The design is **not signed off**. The first full pass has reached a routed
+GDS, and the whole `signoff run signoff/gc_decoder.toml` ran on it in both
+modes at all corners: 22 checks pass and 7 fail, each failed item listed
+in `signoff/pending`. The figures below come from commit `f314b10` and
+the runs named. The final database was taken from the first clean routing,
+before antenna repair (`make gds views FINAL_SOURCE=5_2_1_route`). Every
+figure through an SRAM rests on its typical-only view.
 
 The targets against the measured figures are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, ss_100C_1v60 | WNS >= 0 | -0.360 ns after the tree and repair; -2.756 ns on global-route parasitics | `make cts`, run 05; run 06 |
-| Hold, ff_n40C_1v95 | WNS >= 0 | +0.031 ns after the tree; -0.140 ns on global-route parasitics | run 05; run 06 |
-| Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,159 | bench `test=workload` |
-| Lone codeword latency | <= 1,929 cycles | 1,614 | bench `test=idle_single` |
-| Cells (planned 36,000, sign-off ceiling 108,000) | | 78,153 | `make synth` |
-| Starting utilization over the L core | 46% | 46.0% (54.42% after placement) | `make place` |
-| Coverage | 90% lines and branches | 100% lines, 99.84% branches | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| Global routing overflow | 0 | 470, in 45 gcells at the notch corner | run 06 |
-| Detailed routing violations | 0 | 0 after 43 passes, before antenna repair | run 07 |
-| Antenna violations | 0 | 633 nets after the first routing | run 07 |
-| Logic checks on the global-route netlist | pass | size, structure, crossings, equiv, rtl and gatesim pass | `signoff run --only` on run 06's database |
-| Power grid in one piece per supply | pass | fails: SRAM rings are separate pieces, over 2,000 pins cut off | `signoff run --only grid` on run 06's database |
-| Static IR drop, trunk share, band occupancy, padding, DRC, LVS, extracted timing | see limits | not run yet | |
+| Setup, ss_100C_1v60 | WNS >= 0 | -2.272 ns, 1,882 of 28,226 endpoints | signoff, run 10 |
+| Hold, ss / tt / ff | WNS >= 0 | -0.216 / -0.160 / -0.110 ns, 19 to 44 endpoints | signoff, run 10 |
+| Port register skew, `clk` | <= 0.5 ns | 0.681 ns | signoff `clocks` |
+| Clock slew at tt | <= 150 ps | 738 ps on 193 pins | signoff `clocks` |
+| Slew and capacitance | Liberty and SDC | 2,930 slew and 13 capacitance pins over at ss | signoff `electrical` |
+| Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,159 | signoff `bench` |
+| Lone codeword latency | <= 1,929 cycles | 1,614 | signoff `bench` |
+| Coverage | 90% lines and branches | 100% lines, 99.84% branches | signoff `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% | signoff `mutants` |
+| Equivalence, RTL match, gate-level bench | pass | pass | signoff `equiv`, `rtl`, `gatesim` |
+| Routing and DRC | 0 violations | 0 (router's checker and the kit's KLayout deck) | signoff `routing`, `drc` |
+| Antennas | 0 | 633 nets (repair round not taken) | signoff `antenna` |
+| LVS | pass | signals and ports match; each supply is 7 pieces joined by the chip's met5 | signoff `lvs` |
+| Power grid in one piece | pass | fails for the same reason (tool row); `make check-supply` passes | signoff `grid` |
+| Static IR drop | <= 3% | not measured: the check stops on the pieces | signoff `ir` |
+| Power at the workload | | 112.78 mW | signoff `power` |
+| Die area (bounding box) | goal at freeze | 6,377,236 um2 | signoff `placement` |
+| Scan shift, 9 chains | pass | pass, 1,653 cycles | `make scan-final` |
+| Four-state reset check | pass | pass | `make xstate` |
+| SRAM capture margin | >= 0 | u_llr1 port 1 hold -0.003 ns | `make sram-margin-final` |
+| Trunk share, bands, padding | 90%, 0, all | not run: `scripts/check_rules.py` stops on routed vias | `make check-rules` |
 
 ## Closed and open
 
@@ -55,56 +62,50 @@ Closed:
 - Full-size RTL of every unit with 14 lanes, and the self-checking testbench
   (twelve runs, all pass), with coverage in CI.
 - Constraints by mode, the sign-off configuration, synthesis, and the flow
-  scripts from floorplan to GDS: scan, power grid, placement, clock trees,
-  global and detailed routing, antenna repair, filler cells and streaming.
-- Scan shift simulation through all nine chains on the placed netlist
-  (`tests/scan/run.sh`, 12,366 flops, longest chain 1,525).
+  from floorplan to GDS with hand-off views: scan, power grid, placement,
+  clock trees, global and detailed routing, antenna repair, filler cells,
+  streaming, Liberty views one corner a session and a LEF abstract.
+- The first full sign-off run on a routed GDS (run 10).
+- Own checks seen to fail on broken inputs: `make negative` (four-state,
+  scan, SRAM margin, supply pieces) and the rules and feed-point scripts.
 - RTL freeze: the outline is fixed at 3,194.24 by 1,996.48 um, a die
   bounding box of 6,377,236 um2, with the notch and the bands in section
   13.1 of the specification.
 
 Open:
-- The first routed database, its GDS and the whole `signoff run` in both
-  modes. The first detailed routing was clean, but its antenna repair
-  started a second routing over the whole design, which had not converged
-  after three passes and was stopped, so no routed database was kept
-  (run 07). The stage now keeps the first clean routing.
-- Setup: the lanes' compare paths miss by 0.36 ns after the tree and read
-  2.8 ns short on global-route parasitics. The clock reaches registers 7 to
-  9 ns after the port, since each lane's RTL clock gate holds seven inferred
-  gates (run 05).
-- Power grid: signoff's grid check fails on the global-route database
-  (`signoff run --only placement,macros,grid` on run 06's database:
-  placement and macros pass). Each SRAM ring joins the block's grid only
-  through the chip's met5, so within the block each supply net is in
-  several pieces, and `check_power_grid` reports over 2,000 pins and rails
-  cut off (`connected/VDD`, `connected/VSS`). The rings need their own
-  connection to the met4 straps inside the block, which changes the grid
-  script and reruns the flow from the floorplan.
-- Global routing leaves 470 overflow at the notch corner above the upper
-  decision macro, where all traffic between the two halves of the long leg
-  passes (run 06).
-- The rules report (`scripts/check_rules.py`), IR drop at the chip's met5
-  feed points (`signoff/gc_decoder.power.toml`), the SRAM capture margin on
-  the routed design and the scan shift on the final netlist wait for the
-  routed database.
-- Size: 78,153 cells against the planned 36,000. The lanes are about 3,980
-  cells each against 1,300, and the BCH unit about 18,300 against 9,000,
-  because its 80-cycle loop needs one Berlekamp-Massey iteration a cycle and
-  a 16-row Chien search.
+- Setup. The lane compare paths have 36 cell levels and detour around the
+  notch corner's 470 global-route overflow. Keeping every met3 and met4
+  track removed the overflow and gave -1.591 ns on global-route
+  parasitics, but detailed routing then stalled (runs 08 and 10). A 6.0 ns
+  mapping target cuts the cone by 1.8 ns (runs 09 and 11, -1.022 ns at
+  global routing) and is not yet in the flow. Clock skew inside a lane
+  costs about 0.6 ns. The ECO stage (`make eco`) is written and has not
+  run.
+- Hold, clock slew, port skew, slew and capacitance, the `rst_core_n` port
+  buffer, and 633 antenna nets, all in `signoff/pending`.
+- Supplies. Each SRAM ring joins the grid only through the chip's met5,
+  so `grid`, `ir` and `lvs` see seven pieces per supply. These are tool
+  rows; `make check-supply` stands in for the pieces and their pins, and
+  nothing stands in for the IR drop, which is unmeasured.
+- `scripts/check_rules.py` stops on the routed database, so the trunk
+  share, band occupancy and padding report has not run after routing.
+- The SRAM capture margin fails by 3 ps of hold on `u_llr1` port 1.
+- The final report's own setup slack (+0.958 ns) disagrees with
+  sign-off's and has not been explained.
+- Size: 78,153 cells against the planned 36,000 (lanes about 3,980 cells
+  each, the BCH unit about 18,300).
 - Mutant survivors that no test can catch are argued in
   `runs/02_mutant_baseline.rst`.
 
 Known weaknesses, found by probes and not yet covered:
-- The four-state check does not catch a missing reset on
-  `u_input.u_channel.expect_header`, because an `if` on an unknown value
-  takes its else branch in simulation.
-- The bench measures only one back-to-back decode pair in the workload,
-  because the channel cannot keep the decoder busy for longer.
+- The four-state check misses a missing reset on
+  `u_input.u_channel.expect_header` and on `ch_ready`, because checking
+  starts some cycles after reset and an `if` on an unknown value takes its
+  else branch.
+- The bench measures only one back-to-back decode pair in the workload.
 - Zero-delay simulation cannot show a `ch_ready` that falls between clock
-  edges. The crossing check passes on the global-route netlist.
-- No mode with `scan_mode` = 1 and `scan_en` = 0 is in the constraints,
-  though the bench's `scan_mode` run uses it to reach the reset bypass.
+  edges.
+- No mode with `scan_mode` = 1 and `scan_en` = 0 is in the constraints.
 
 ## Use
 
@@ -114,12 +115,15 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI: design, bench, coverage and mutants by `signoff`, placement, early sign-off on the placed database, floorplan check |
+| `bash .ci/run` | The CI: design, bench, coverage and mutants by `signoff`, placement, early sign-off on the placed database, floorplan and supply checks |
 | `make synth` | Yosys synthesis to `build/gc_decoder/synth/gc_decoder.v` |
 | `make place` | Outline, rules, floorplan, grid, scan, placement to `build/gc_decoder/3_place.odb` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make global-route`, `make route` | Clock trees and repair, global routing, detailed routing with antenna repair |
-| `make gds` | Filler cells, final database, netlists, SPEF and the GDS in `build/gc_decoder/final/` |
+| `make gds`, `make views` | Filler cells, final database, netlists, SPEF and the GDS, then Liberty views and the LEF abstract, in `build/gc_decoder/final/` |
+| `make extract`, `make eco` | Extraction of the routed block, and timing repair on it with rerouting (not yet run) |
+| `make check-supply` | Supply pieces and SRAM ring pins of the final database |
+| `make negative` | Each own check on a broken copy of its input, where it must fail |
 | `make check-rules` | Clock-trunk layer share, reserved-band occupancy and padding on the routed database |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
 | `make sram-margin` | SRAM read capture margin with scaled clock-to-output |
