@@ -95,3 +95,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 1600
+
+# Outline fixed at RTL freeze: 3,194.24 by 1,996.48 um, from the 46%
+# starting utilization of standard cells and macros over the L-shaped core
+
+[[goal]]
+figure = "die_area_um2"
+max = 6377237
