@@ -22,6 +22,22 @@ set clock_cluster_um    60
 set clock_buffer_um     200
 set clock_tree_options  {}
 
+# Sign-off holds clock pins to 150 ps at tt; ss slews run about 1.7 times
+# tt's. The tree builder's segments are characterised to 200 ps at ss, and
+# any tree buffer whose loads exceed 220 ps at ss after the tree is built is
+# upsized. Clock wires over 300 um get repeaters (repair_clock_nets), the
+# 1.5 mm wire from the port on the left edge to the root among them.
+set clock_slew_char_s   200e-12
+set clock_slew_target_ns 0.22
+set clock_root_wire_um  300
+
+# Clock gates are sized to this cell and split by region: a gate's loads
+# are binned on this grid, and each bin with at least this many loads gets
+# a gate of its own (clone_gates.tcl)
+set clock_gate_cell      sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_bin_um    400
+set clock_gate_min_sinks 16
+
 # Each SRAM clock pin gets a buffer of its own on the register tree
 set sram_clock_buffer   sky130_fd_sc_hd__clkbuf_8
 set sram_clock_offset   6.0
@@ -69,7 +85,15 @@ set antenna_margin      30
 # after 15 minutes.
 set antenna_repair_at_global_route 0
 
-set route_end_passes    64
+# The first routing stops after 32 passes. On run 12 it had 4 violations
+# left after 30 and needed 64 to clear the last met1 short, about four
+# hours in all; the ECO stage's routing, which rips up the nets it changes,
+# clears such leftovers with its own.
+set route_end_passes     32
+set eco_route_end_passes 64
+
+# Antenna repair and rerouting rounds in the ECO stage
+set antenna_rounds       3
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -33,10 +33,22 @@ foreach inst [$block getInsts] {
 utl::report "[llength $sram_clock_pins] SRAM clock pins taken off the tree builder."
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clone_gates.tcl]
+clone_clock_gates
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 repair_design
+
+# The tree builder sizes its wire segments to the buffers' Liberty slew
+# limit (1.5 ns) unless told otherwise, and sign-off holds clock pins to
+# 150 ps at tt; clock_slew_char_s is that limit carried to ss.
+configure_cts_characterization -max_slew $clock_slew_char_s
 
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
@@ -164,9 +176,17 @@ read_flow_constraints
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_clock_nets
+# The clock port sits on the left edge and the tree's root near the middle
+repair_clock_nets -max_wire_length $clock_root_wire_um
 detailed_placement
 estimate_parasitics -placement
+
+# Tree buffers whose loads see more than the ss slew target
+source [file join [file dirname [info script]] clock_slew.tcl]
+if {[upsize_slow_clock_drivers]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 set report_file $report_dir/4_cts.rpt
 file delete $report_file

@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Port buffers
-set port_buffer_pins  {rst_core_n scan_mode}
+# scan_in[3] reaches its chain's first scan input straight from the pin on
+# run 12, which sign-off's port_buffers check reports
+set port_buffer_pins  {rst_core_n scan_mode scan_in[3]}
 set port_buffer_cell  sky130_fd_sc_hd__buf_4
 set port_buffer_inset 5.0
 
@@ -74,8 +76,8 @@ foreach port $port_buffer_pins {
         -buffer_cell $port_buffer_cell \
         -net         [[$bterm getNet] getName] \
         -location    [list [expr {[$pin xCenter] / double($units) + $port_buffer_inset}] [expr {[$pin yCenter] / double($units)}]] \
-        -buffer_name ${port}_port_buffer \
-        -net_name    ${port}_buffered
+        -buffer_name [string map {[ _ ] {}} $port]_port_buffer \
+        -net_name    [string map {[ _ ] {}} $port]_buffered
 }
 
 # Routed wires slow the clock roots and leave slews over the SDC's limit.
@@ -85,6 +87,8 @@ repair_clock_nets
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+source [file join [file dirname [info script]] clock_slew.tcl]
+upsize_slow_clock_drivers
 repair_timing -setup \
     -setup_margin $setup_margin \
     -repair_tns 100 \
@@ -147,17 +151,22 @@ global_connect
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -droute_end_iter $route_end_passes \
+    -droute_end_iter $eco_route_end_passes \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -verbose 1
 
-# Rerouted nets can break the antenna ratio again
+# Rerouted nets can break the antenna ratio again. On a routed block each
+# repair is one pass followed by a routing, as the router asks (GRT-0121).
+# repair_antennas clears the global router's allow-congestion setting unless
+# it is given again, and then marks the repaired nets' guides congested,
+# which stops the detailed router (DRT-0352, run 12).
 set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
-if {$violations > 0} {
-    repair_antennas $diode_cell -iterations $antenna_passes -ratio_margin $antenna_margin
+for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
+    utl::report "Antenna round $round: $violations nets"
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
     global_connect
     detailed_route \
-        -droute_end_iter $route_end_passes \
+        -droute_end_iter $eco_route_end_passes \
         -output_drc $report_dir/5_3_eco_drc.rpt \
         -verbose 1
     set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
