@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+# Sign-off judges hold at tt as well, where run 12 missed by 0.295 ns against
+# 0.156 ns at ff, so the ECO repairs at all three corners
+dict set corner_libs typ tt_025C_1v80
 read_corner_stage 5_2_route
 set ::clock_tree_built 1
 read_flow_constraints
@@ -66,6 +69,11 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# insert_buffer legalises its buffer through the detailed placer, which
+# stops on a division by zero (signal 8, in pointOffMacro) until it has been
+# run once in the session. On the legal routed placement it moves nothing.
+detailed_placement
 
 # buffer_ports skips inputs under case analysis, and the reset port reaches
 # logic as well as its synchroniser, so both get a buffer at the pin
