@@ -90,10 +90,14 @@ set antenna_repair_at_global_route 0
 # hours in all; the ECO stage's routing, which rips up the nets it changes,
 # clears such leftovers with its own.
 set route_end_passes     32
-set eco_route_end_passes 64
+set eco_route_end_passes 40
 
-# Antenna repair and rerouting rounds in the ECO stage
-set antenna_rounds       3
+# Antenna repair and rerouting rounds in the ECO stage after its routing.
+# Each costs a routing of at least three full passes (about 20 minutes a
+# pass on this block), so none is run: the first routing's antenna nets are
+# repaired ahead of the ECO's routing, and what its rerouted nets break is
+# reported.
+set antenna_rounds       0
 
 # ----------------------------------------------------------------------------
 # Finishing

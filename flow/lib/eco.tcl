@@ -154,6 +154,24 @@ global_route -end_incremental \
     {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 global_connect
 
+# The repaired database, from which the antenna and routing steps below can
+# be run again
+write_stage 5_3_eco_repair
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The first routing's antenna nets are repaired on its detailed wires ahead
+# of the ECO's routing, so that one routing lays the diodes' nets and the
+# repaired ones. Nets whose wires were removed above have no wires to judge
+# here; they are checked after routing. repair_antennas clears the global
+# router's allow-congestion setting unless it is given again, and then
+# marks the repaired nets' guides congested, which stopped run 12's ECO
+# routing (DRT-0352).
+repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+global_connect
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -164,10 +182,8 @@ detailed_route \
     -verbose 1
 
 # Rerouted nets can break the antenna ratio again. On a routed block each
-# repair is one pass followed by a routing, as the router asks (GRT-0121).
-# repair_antennas clears the global router's allow-congestion setting unless
-# it is given again, and then marks the repaired nets' guides congested,
-# which stops the detailed router (DRT-0352, run 12).
+# further repair is one pass followed by a routing, as the router asks
+# (GRT-0121), up to antenna_rounds of them.
 set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
 for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
     utl::report "Antenna round $round: $violations nets"
