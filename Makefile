@@ -140,7 +140,7 @@ include flow/pnr.mk
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-.PHONY: check-rules check-supply check-ir negative negative-final record scan-final xstate sram-margin-final power-sources signoff
+.PHONY: clock-report check-rules check-supply check-ir negative negative-final record scan-final xstate sram-margin-final power-sources signoff
 
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -189,6 +189,22 @@ negative: $(PLACED_ODB)
 negative-final: $(FINAL_ODB)
 	tests/ir/run.sh $(FINAL_ODB) build/negative/ir
 	RULES_DB=$(FINAL_ODB) RULES_WORK=build/negative/rules openroad -threads 1 -python -no_init -no_splash -exit tests/rules/bad_copies.py
+
+# A reading of a clock tree at its stage, for trials (judges nothing). The
+# database is not a prerequisite, so that a trial's build folder can be
+# named with BUILD_DIR without make rebuilding it.
+CLOCK_STAGE ?= 4_cts
+CLOCK_LOG    = $(BUILD_DIR)/logs/clock_report.log
+clock-report:
+	@test -f $(BUILD_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no $(BUILD_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@rm -f $(BUILD_DIR)/reports/clock_$(CLOCK_STAGE).rpt
+	@for part in slew latency; do \
+	    CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_PART=$$part openroad -threads $(THREADS) -no_init -no_splash -exit \
+	        scripts/clock_tree_report.tcl > $(CLOCK_LOG) 2>&1 || { tail $(CLOCK_LOG); exit 1; }; \
+	    grep -v '^\[' $(CLOCK_LOG) >> $(BUILD_DIR)/reports/clock_$(CLOCK_STAGE).rpt; \
+	done
+	@cat $(BUILD_DIR)/reports/clock_$(CLOCK_STAGE).rpt
 
 # Main figures of the last whole sign-off run, which its record check
 # holds the next runs to
