@@ -114,7 +114,8 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flo
 	@mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/lib/extract.tcl
 
-$(eval $(call stage,5_3_eco,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,flow/lib/clock_slew.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
+$(eval $(call stage,5_3_eco_repair,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,flow/lib/clock_slew.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
+$(eval $(call stage,5_3_eco,flow/lib/eco_route.tcl,$(BUILD_DIR)/5_3_eco_repair.odb,$(LAYOUT_INPUTS) $(SDC_INPUTS),$(ROUTE_THREADS)))
 
 # The final database comes straight from routing, or from the ECO stage
 # with FINAL_SOURCE=5_3_eco. On run 12 the ECO stage stopped in its

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed block
+# eco.tcl : timing repair on the routed block, ahead of its rerouting
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -154,68 +154,9 @@ global_route -end_incremental \
     {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 global_connect
 
-# The repaired database, from which the antenna and routing steps below can
-# be run again
+# The repaired database, which eco_route.tcl routes
 write_stage 5_3_eco_repair
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The first routing's antenna nets are repaired on its detailed wires ahead
-# of the ECO's routing, so that one routing lays the diodes' nets and the
-# repaired ones. Nets whose wires were removed above have no wires to judge
-# here; they are checked after routing. repair_antennas clears the global
-# router's allow-congestion setting unless it is given again, and then
-# marks the repaired nets' guides congested, which stopped run 12's ECO
-# routing (DRT-0352).
-repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-global_connect
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-detailed_route \
-    -droute_end_iter $eco_route_end_passes \
-    -output_drc $report_dir/5_3_eco_drc.rpt \
-    -verbose 1
-
-# Rerouted nets can break the antenna ratio again. On a routed block each
-# further repair is one pass followed by a routing, as the router asks
-# (GRT-0121), up to antenna_rounds of them.
-set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
-for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
-    utl::report "Antenna round $round: $violations nets"
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-    global_connect
-    detailed_route \
-        -droute_end_iter $eco_route_end_passes \
-        -output_drc $report_dir/5_3_eco_drc.rpt \
-        -verbose 1
-    set violations [check_antennas -report_file $report_dir/5_3_antenna.rpt]
-}
-utl::report "Antenna violations after the ECO: $violations"
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-write_stage 5_3_eco
-
-# The database is written ahead of extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $build_dir/5_3_eco.spef
-}
 set report [open $report_file a]
-puts $report "after, cells [llength [$block getInsts]]"
+puts $report "repaired, cells [llength [$block getInsts]]"
 close $report
 report_corner_slack $report_file
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/5_3_paths.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $report_dir/5_3_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report_dir/5_3_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_electrical.rpt
-utl::report [exec cat $report_file]
