@@ -161,11 +161,27 @@ with placement estimates unless the row names global routes.
      - 0
      - 0, 581 antenna nets
      - 80,726 synthesized cells, 112.96 mW
+   * - 13, global routing
+     - global routing, global-route parasitics
+     - -1.309
+     - not read
+     - +0.048 (ss), -0.098 (ff)
+     - 0
+     - not run
+     - 152,637 instances
+   * - 13, detailed routing
+     - detailed routing, not finished in the session
+     - not run
+     - not run
+     - not run
+     - 0
+     - 91 after 14 of 32 passes
+     - 152,637 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``, ``07_detailed_route.rst``,
 ``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
-``12_mapping_target_route.rst``. Run 09 measured
+``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``. Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

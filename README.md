@@ -20,17 +20,23 @@ interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
 
 ## Status
 
-The design is **not signed off**. Run 12 took the 6.0 ns mapping target
-through routing, and the whole `signoff run signoff/gc_decoder.toml` ran
-on its GDS in both modes at all corners: 22 checks pass, 7 are open with
-every failed item listed in `signoff/pending`, and `record` failed only
-because `runs/signoff.csv` still held run 10's figures (it now holds run
-12's, written by `make record`). The figures below come from run 12,
+The design is **not signed off**. The figures below come from run 12,
 recorded in [runs/12_mapping_target_route.rst](runs/12_mapping_target_route.rst),
-made with the flow of commit `23e119a`. The final database was taken straight from
-detailed routing (`make gds views FINAL_SOURCE=5_2_route`), so neither the
-ECO stage's repair nor its antenna round is in these figures. Every figure
-through an SRAM rests on its typical-only view.
+made with the flow of commit `23e119a`: the whole `signoff run
+signoff/gc_decoder.toml` ran on its GDS in both modes at all corners, 22
+checks passed and 7 were open, with every failed item listed in
+`signoff/pending`. Its final database was taken straight from detailed
+routing (`FINAL_SOURCE=5_2_route`), so no ECO repair and no antenna round
+is in these figures. Every figure through an SRAM rests on its
+typical-only view.
+
+The flow at the head of the repository differs from commit `23e119a` in
+the clock-tree stage and the ECO stages (run 13,
+[runs/13_clock_gates_eco.rst](runs/13_clock_gates_eco.rst)). Run 13 rebuilt
+everything from a clean build folder and reached detailed routing, which
+had not finished when this README was written; nothing of run 13 has been
+signed off. A clean `make signoff` at the head therefore builds run 13's
+tree, not run 12's.
 
 The targets against the measured figures are given in the following table.
 
@@ -68,8 +74,8 @@ Closed:
   (twelve runs, all pass), with coverage in CI.
 - Constraints by mode, the sign-off configuration, synthesis, and the flow
   from floorplan to GDS with hand-off views: scan, power grid, placement,
-  clock trees, global and detailed routing, extraction, the ECO stage with
-  antenna repair, filler cells, streaming, Liberty views one corner a
+  clock trees, global and detailed routing, extraction, the ECO stages
+  (not yet completed on a routed database), filler cells, streaming, Liberty views one corner a
   session and a LEF abstract.
 - Whole sign-off runs on routed GDS: run 10 (9.5 ns mapping target) and
   run 12 (6.0 ns target, routed clean in 64 passes).
@@ -89,19 +95,35 @@ Closed:
 
 Open:
 - Setup, -0.909 ns on the run 12 final, in lane compare paths. The ECO
-  stage (`make eco`) repairs on routed parasitics; on run 12 its repair
-  reported -0.157 ns with 3 endpoints, and its rerouting came out clean
-  after 34 passes. It then stopped in its antenna round: after
-  `repair_antennas` added 590 diodes, the second detailed routing found
-  congested guides (DRT-0352). No ECO database has been written or
-  signed off, and `make gds` takes the routing until that is mended.
+  stages (`make eco`) repair on routed parasitics; on run 12 the repair
+  reported -0.157 ns with 3 endpoints, but its antenna round stopped the
+  routing (DRT-0352) and no ECO database was written. The cause was found
+  in run 13: `repair_antennas` clears the global router's
+  allow-congestion setting unless it is given again, and then marks the
+  repaired nets' guides congested. The flow now passes
+  `-allow_congestion`, repairs the first routing's antennas ahead of the
+  ECO's single routing, and splits the ECO into a repair stage
+  (`5_3_eco_repair`) and a routing stage (`5_3_eco`). None of this has run
+  on a routed database yet.
 - Hold (-0.295 ns at tt), slew on the unbuffered `scan_mode` net, the
-  `rst_core_n` and `scan_in[3]` port buffers and 581 antenna nets. The ECO
-  stage addresses all but `scan_in[3]`, once its antenna round is mended.
-- Clocks. The tree builder balances the clock gates' subtrees with 319
-  delay buffers, for 7.4 ns of insertion delay at ss. Port skew is
-  0.636 ns and clock slew 722 ps at tt. Two tree options did not help
-  (run 12).
+  `rst_core_n` and `scan_in[3]` port buffers and 581 antenna nets, all on
+  run 12. The ECO stages address each of them, from run 13 with repair at
+  tt too and a buffer on `scan_in[3]`, not yet run on a routed database.
+- Clocks. Run 12's tree balances the clock gates' subtrees with 319
+  delay buffers, for 7.4 ns of insertion delay at ss; port skew is
+  0.636 ns and clock slew 722 ps at tt. Run 13 splits each clock gate by
+  region and sizes it up, characterises the tree to 200 ps at ss, repeats
+  long clock wires and upsizes slow tree drivers: on placement estimates
+  its worst clock-pin slew at tt is 286 ps (963 pins over 150 ps before
+  these changes, 568 after), but the registers' latency still spreads over
+  3.5 ns and 51 of 60 port registers lie beyond 0.5 ns of the mean. A
+  trial with 600 um between tree buffers and repeaters only on clock
+  wires over 700 um gave 6.0 ns of mean latency, a 2.4 ns spread, slack
+  +0.004 ns after the tree stage's repair, but 841 pins over 150 ps; it
+  has not been routed.
+- Detailed routing of this block takes hours: run 13's first four passes
+  took 21 to 24 minutes each, and from the tenth the router worked on met1
+  shorts, mostly on one thread, for seven to twelve minutes a pass.
 - Clock-trunk share on met3 and met4 is 87.7% on run 12 (at least 90%),
   with 16 mm of trunk wire on met1 and met2; run 10 had 90.4%. The cause
   has not been read.
@@ -137,7 +159,8 @@ kit under `$PDK_ROOT`.
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make global-route`, `make route` | Clock trees and repair, global routing, detailed routing |
 | `make gds`, `make views` | Filler cells on the routed database (or `FINAL_SOURCE=5_3_eco`), final database, netlists, SPEF and the GDS, then Liberty views and the LEF abstract, in `build/gc_decoder/final/` |
-| `make extract`, `make eco` | Extraction of the routed block, then port buffers, slew, setup and hold repair and antenna diodes on it, with rerouting |
+| `make extract`, `make eco` | Extraction of the routed block; then port buffers, slew, setup and hold repair at ss, tt and ff (`5_3_eco_repair`), and antenna diodes with one rerouting (`5_3_eco`) |
+| `make clock-report` | Clock-pin slew at tt and port-register latency of a tree stage (`CLOCK_STAGE`, default `4_cts`), for trials; judges nothing |
 | `make check-supply` | Supply pieces and SRAM ring pins of the final database |
 | `make check-ir` | Static drop of the standard-cell grid fed at the chip's met5 crossings, after `signoff run` |
 | `make negative` | Each own check on a broken copy of its input, where it must fail |
