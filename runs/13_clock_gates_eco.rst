@@ -47,10 +47,12 @@ ECO stage, now two stages (``flow/lib/eco.tcl`` writes ``5_3_eco_repair``,
   placement it moves no cell.
 - The tree buffers over the ss slew target are upsized again on the
   routed extraction.
-- ``repair_antennas`` takes ``-allow_congestion``. Without it the command
-  clears the global router's allow-congestion setting and marks the
-  repaired nets' guides congested, which is what stopped run 12's ECO
-  routing (DRT-0352).
+- ``repair_antennas`` takes ``-allow_congestion``. By the router's public
+  source, read here and not tested on this block, the command otherwise
+  clears the global router's allow-congestion setting, and where its
+  incremental global routing has overflow it marks the repaired nets'
+  guides congested, which the detailed router refuses (DRT-0352, as in
+  run 12's ECO).
 - The first routing's antenna nets are repaired on its wires ahead of the
   ECO's routing, so that one routing lays the diodes and the repaired
   nets. A routing of this block costs at least three full passes of about
@@ -202,6 +204,29 @@ its own, to find faults before the routing ended:
 - ``repair_timing -setup`` began at -1.377 ns on 2,425 endpoints and was
   stopped after 15 minutes in its first pass, to free the cores for the
   routing. The rest of the stage was not run in this trial.
+
+ECO antenna order on the flow's example
+=======================================
+
+The ECO's new order (timing edits, wires of changed nets removed,
+incremental global routing, then ``repair_antennas`` on the remaining
+detailed wires, then one detailed routing) was tried on the flow's own
+``gcd`` example for sky130hd, routed by the stock flow in a scratch
+folder, with scripts that were not committed: ten ``nand2_1`` cells
+upsized, legalised, and their nets' wires removed; then, in a second
+session, ``repair_antennas -iterations 1 -ratio_margin 80
+-allow_congestion`` (the high margin, so that some nets count as
+violating) and ``detailed_route``.
+
+- It inserted 7 diodes, and the routing ended with 0 violations and
+  ``check_antennas`` found 0 nets. No DRT-0352.
+- ``repair_antennas`` made wires from the global routes for the nets that
+  had none (320 of 498 signal nets wired before it, 485 after), and left
+  them: the router's first pass then found 18,288 violations, against 235
+  without the antenna repair, and needed 5 passes (4 minutes) against 4
+  (1 minute). On this block that may lengthen the ECO's routing.
+- Without ``-allow_congestion`` the example also routed clean, since its
+  global routing has no overflow; it does not show the DRT-0352 failure.
 
 Open after this run
 ===================

@@ -97,10 +97,12 @@ Open:
 - Setup, -0.909 ns on the run 12 final, in lane compare paths. The ECO
   stages (`make eco`) repair on routed parasitics; on run 12 the repair
   reported -0.157 ns with 3 endpoints, but its antenna round stopped the
-  routing (DRT-0352) and no ECO database was written. The cause was found
-  in run 13: `repair_antennas` clears the global router's
-  allow-congestion setting unless it is given again, and then marks the
-  repaired nets' guides congested. The flow now passes
+  routing (DRT-0352) and no ECO database was written. By reading the
+  router's public source in run 13 (not by a rerun): `repair_antennas`
+  clears the global router's allow-congestion setting unless it is given
+  again, and where its incremental global routing has overflow it then
+  marks the repaired nets' guides congested, which the detailed router
+  refuses (DRT-0352). The flow now passes
   `-allow_congestion`, repairs the first routing's antennas ahead of the
   ECO's single routing, and splits the ECO into a repair stage
   (`5_3_eco_repair`) and a routing stage (`5_3_eco`). None of this has run
