@@ -64,7 +64,7 @@ ECO stage, now two stages (``flow/lib/eco.tcl`` writes ``5_3_eco_repair``,
 Clock tree
 ==========
 
-The tree stage was run four ways on this placement, each in a build
+The tree stage was run six ways on this placement, each in a build
 folder of its own, and read with ``make clock-report`` (placement
 estimates; slew with the typical cells, latency at ss). Setup and hold are
 the stage's own report after its repair.
@@ -108,6 +108,13 @@ the stage's own report after its repair.
      - 35 of 60
      - 237
      - +0.004 / +0.036
+   * - v4 with gates split on a 200 um grid (v7, 108 copies)
+     - 504 of 15,771
+     - 366 ps
+     - 6.63 ns (4.97 to 7.72)
+     - 56 of 60
+     - 313
+     - -1.362 / +0.029
 
 Splitting the gates did not remove the delay buffers: the registers'
 latency still spreads over 2.5 ns or more, and the tree builder still puts
@@ -119,7 +126,8 @@ the lowest latency, the narrowest spread and the best slack, but more slew
 misses than v2; it was found while this run's routing was under way and
 has not been routed. This run keeps v2. A fifth trial, v4 with the tree
 builder's ``-balance_levels``, gave the same delay buffers and the same
-slack as v4.
+slack as v4. Splitting the gates finer (v7) added delay buffers and lost
+1.4 ns of slack.
 
 ``make clock-report`` on this run's tree (v2), excerpt:
 
@@ -172,21 +180,20 @@ With run 06's layer settings, as in run 12:
 Detailed routing
 ================
 
-The first routing (32 passes at most, eight threads) was still running
-when this record was written. Its violations after each pass:
+The first routing (32 passes at most, eight threads) came out clean after
+28 passes, in 3 hours 17 minutes. Its violations after each pass:
 
 .. code-block:: text
 
-   78368 51278 48692 13888 4051 2126 1138 898 665 585 454 ...
+   78368 51278 48692 13888 4051 2126 1138 898 665 585 454 162 134 91
+   89 89 13 13 12 12 10 10 3 3 1 1 1 0
 
 The first four passes took 21 to 24 minutes each, the next four 3 to 9.
-From the tenth the router worked mostly on one thread for seven to twelve
-minutes a pass, on met1 shorts and spacing (259 met1 shorts and 100 met1
-spacing markers of the 454 after the eleventh). Run 12
-reached 397 after its eleventh pass, so at its pace the 32 passes end
-some three hours later than this session allows. No routed database of
-this run exists yet, so the ECO stages, the final database and sign-off
-have not run on it.
+Passes 10 to 14 and 17 took seven to thirteen minutes each, with the
+router mostly on one thread, on met1 shorts and spacing (259 met1 shorts
+and 100 met1 spacing markers of the 454 after the eleventh); the rest
+took seconds to four minutes. Wire length is 4,749,667 um with
+818,917 vias. This routing is run 13's ``5_2_route``.
 
 ECO trial on global routes
 ==========================

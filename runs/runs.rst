@@ -170,12 +170,12 @@ with placement estimates unless the row names global routes.
      - not run
      - 152,637 instances
    * - 13, detailed routing
-     - detailed routing, not finished in the session
+     - detailed routing, clean after 28 passes
      - not run
      - not run
      - not run
      - 0
-     - 91 after 14 of 32 passes
+     - 0 (router)
      - 152,637 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,

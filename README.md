@@ -33,9 +33,8 @@ typical-only view.
 The flow at the head of the repository differs from commit `23e119a` in
 the clock-tree stage and the ECO stages (run 13,
 [runs/13_clock_gates_eco.rst](runs/13_clock_gates_eco.rst)). Run 13 rebuilt
-everything from a clean build folder and reached detailed routing, which
-had not finished when this README was written; nothing of run 13 has been
-signed off. A clean `make signoff` at the head therefore builds run 13's
+everything from a clean build folder and routed clean in 28 passes;
+nothing of run 13 has been signed off yet. A clean `make signoff` at the head therefore builds run 13's
 tree, not run 12's.
 
 The targets against the measured figures are given in the following table.
@@ -123,9 +122,10 @@ Open:
   wires over 700 um gave 6.0 ns of mean latency, a 2.4 ns spread, slack
   +0.004 ns after the tree stage's repair, but 841 pins over 150 ps; it
   has not been routed.
-- Detailed routing of this block takes hours: run 13's first four passes
-  took 21 to 24 minutes each, and from the tenth the router worked on met1
-  shorts, mostly on one thread, for seven to twelve minutes a pass.
+- Detailed routing of this block takes hours: run 13's first routing was
+  clean after 28 passes and 3 hours 17 minutes; its first four passes took
+  21 to 24 minutes each, and six later ones seven to thirteen minutes,
+  mostly on one thread, on met1 shorts.
 - Clock-trunk share on met3 and met4 is 87.7% on run 12 (at least 90%),
   with 16 mm of trunk wire on met1 and met2; run 10 had 90.4%. The cause
   has not been read.
