@@ -195,6 +195,34 @@ and 100 met1 spacing markers of the 454 after the eleventh); the rest
 took seconds to four minutes. Wire length is 4,749,667 um with
 818,917 vias. This routing is run 13's ``5_2_route``.
 
+ECO stages on this routing
+==========================
+
+``make extract`` and then ``make eco``. The repair stage
+(``5_3_eco_repair``, eight threads, 7 minutes), from its report on the
+routing's extraction, ss / ff / tt:
+
+.. code-block:: text
+
+   before    setup -0.625 / +3.444 / +2.454   hold -0.227 / -0.128 / -0.190
+   repaired  setup -0.155 / +3.507 / +2.550   hold +0.118 / +0.050 / +0.063
+
+   repair_design   898 slew and 1 capacitance pins, 715 resized, 113 buffers
+   tree drivers    10 upsized
+   repair_timing   setup -0.625 ns to -0.155 ns, 546 to 4 endpoints,
+                   374 resized, 2 buffers, 2 cloned, 106 pin swaps
+   repair hold     295 endpoints, 41 buffers, worst +0.050 ns
+   legalization    22,571 um in all, at most 210.4 um
+   rerouted nets   4,218
+
+The routing stage (``5_3_eco``) began with ``repair_antennas``, which
+found 1,485 nets over the ratio, against 600 that sign-off finds on the
+routing itself (below); by the example on ``gcd`` below, the 4,218
+unwired nets were judged on wires made from their global routes. It
+inserted 3,004 diodes (GRT-0243 on
+one net). The detailed router then read the guides without DRT-0352 and
+was still routing when this record was written.
+
 ECO trial on global routes
 ==========================
 
