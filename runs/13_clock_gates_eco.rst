@@ -195,6 +195,64 @@ and 100 met1 spacing markers of the 454 after the eleventh); the rest
 took seconds to four minutes. Wire length is 4,749,667 um with
 818,917 vias. This routing is run 13's ``5_2_route``.
 
+Sign-off of the routing
+=======================
+
+As in run 12, the routing went straight to the final database (``make gds
+views FINAL_SOURCE=5_2_route``), and ``signoff run`` ran on its GDS with
+five jobs (``--out build/signoff/route13``), beside the ECO stages. Against
+run 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 12
+     - Run 13
+   * - Setup WNS at ss (ns)
+     - -0.909, 553 endpoints, 115 ns in all
+     - -0.750, 816 of 28,282 endpoints, 169.2 ns in all
+   * - Hold WNS ss / tt / ff (ns)
+     - -0.264 / -0.295 / -0.156
+     - -0.154 / -0.116 / -0.051, 10 to 15 endpoints
+   * - Clock slew at tt
+     - 722 ps, 164 pins
+     - 355 ps, 33 pins (u_lane[13].llr_store[1][58]_reg/CLK)
+   * - Port skew, ``clk``, func at ss
+     - 0.636 ns, 13 of 58
+     - 1.531 ns, 49 of 58 (also over at tt, 0.764 ns, and in shift,
+       1.531 against 1.2 ns)
+   * - Slew pins over at ss
+     - 2,754
+     - 2,912, worst 2.259 ns
+   * - Capacitance pins over at ss
+     - 1 (an SRAM output)
+     - 1 (place66020/X, 265.5 fF against 198.7 fF)
+   * - Ports without a buffer
+     - ``rst_core_n``, ``scan_in[3]``
+     - ``out_ready``, ``rst_core_n``, ``scan_in[1]``
+   * - Antenna nets
+     - 581
+     - 600
+   * - Router's check
+     - 0
+     - 0
+
+The tree of this run halves the clock slew and meets hold far better on
+the unrepaired routing, but the port registers' latency moves 1.5 ns off
+the mean: the tree balances only internal registers, and the repeaters
+added after it (v2) widen the spread. The ports that lose their buffer
+change from run to run; which step removes them (probably the unbuffer
+move of ``repair_timing``) has not been read.
+
+Own checks on this final: ``make check-supply``, ``make scan-final`` (9
+chains, 1,653 cycles), ``make sram-margin-final`` (worst hold 0.487 ns,
+worst setup 0.796 ns) and the IR check pass; the IR check, run by hand with
+this sign-off's activity (``make check-ir`` reads the default sign-off
+folder), gave 2.833 mV (0.157%) on VDD and 1.796 mV (0.100%) on VSS.
+``make check-rules`` fails on trunk share, 87.8% of 142,113 um on met3 and
+met4 (met1 4,094 um, met2 13,181 um), as on run 12.
+
 ECO stages on this routing
 ==========================
 

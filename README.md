@@ -20,49 +20,48 @@ interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 12,
-recorded in [runs/12_mapping_target_route.rst](runs/12_mapping_target_route.rst),
-made with the flow of commit `23e119a`: the whole `signoff run
-signoff/gc_decoder.toml` ran on its GDS in both modes at all corners, 22
-checks passed and 7 were open, with every failed item listed in
-`signoff/pending`. Its final database was taken straight from detailed
-routing (`FINAL_SOURCE=5_2_route`), so no ECO repair and no antenna round
-is in these figures. Every figure through an SRAM rests on its
-typical-only view.
-
-The flow at the head of the repository differs from commit `23e119a` in
-the clock-tree stage and the ECO stages (run 13,
-[runs/13_clock_gates_eco.rst](runs/13_clock_gates_eco.rst)). Run 13 rebuilt
-everything from a clean build folder and routed clean in 28 passes;
-nothing of run 13 has been signed off yet. A clean `make signoff` at the head therefore builds run 13's
-tree, not run 12's.
+The design is **not signed off**. The figures below come from run 13,
+recorded in [runs/13_clock_gates_eco.rst](runs/13_clock_gates_eco.rst),
+made with the flow of commit `adf80ff` from a clean build folder, with
+run 12's in parentheses where they differ. Run 13 routed clean in 28 passes
+and its routing went straight to the final database
+(`FINAL_SOURCE=5_2_route`, the default), so no ECO repair and no antenna
+round is in these figures. `signoff run signoff/gc_decoder.toml` ran on
+its GDS in both modes at all corners, with every failed item listed in
+`signoff/pending`, except that its KLayout DRC had not finished when this
+README was written; the `clocks` check failed on two port-skew items
+(at tt, and in shift) that the pending list now covers by `port_skew/*`.
+The ECO stages were running on this routing at the same time: their
+repair reached -0.155 ns of setup and met hold at all three corners in
+their own report, and their rerouting had not finished. Every figure
+through an SRAM rests on its typical-only view.
 
 The targets against the measured figures are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60 | WNS >= 0 | -0.909 ns, 553 of 28,226 endpoints (run 10: -2.272 ns) | signoff, run 12 |
-| Hold, ss / tt / ff | WNS >= 0 | -0.264 / -0.295 / -0.156 ns, 4 to 35 endpoints | signoff, run 12 |
-| Port register skew, `clk` | <= 0.5 ns | 0.636 ns, 13 of 58 port registers | signoff `clocks` |
-| Clock slew at tt | <= 150 ps | 722 ps on 164 pins | signoff `clocks` |
-| Slew and capacitance | Liberty and SDC | 2,754 slew pins (worst on `scan_mode`) and 1 capacitance pin over at ss | signoff `electrical` |
-| Port buffers | every input | `rst_core_n` and `scan_in[3]` meet logic unbuffered | signoff `electrical` |
+| Setup, ss_100C_1v60 | WNS >= 0 | -0.750 ns, 816 of 28,282 endpoints (run 12: -0.909 ns, 553) | signoff, run 13 |
+| Hold, ss / tt / ff | WNS >= 0 | -0.154 / -0.116 / -0.051 ns, 10 to 15 endpoints (run 12: -0.264 / -0.295 / -0.156) | signoff, run 13 |
+| Port register skew, `clk` | <= 0.5 ns | 1.531 ns, 49 of 58 port registers (run 12: 0.636 ns, 13) | signoff `clocks`, run 13 |
+| Clock slew at tt | <= 150 ps | 355 ps on 33 pins (run 12: 722 ps on 164) | signoff `clocks`, run 13 |
+| Slew and capacitance | Liberty and SDC | 2,912 slew pins and 1 capacitance pin over at ss | signoff `electrical`, run 13 |
+| Port buffers | every input | `out_ready`, `rst_core_n` and `scan_in[1]` meet logic unbuffered | signoff `electrical`, run 13 |
 | Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,159 | signoff `bench` |
 | Lone codeword latency | <= 1,929 cycles | 1,614 | signoff `bench` |
 | Coverage | 90% lines and branches | 100% lines, 99.84% branches | signoff `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% | signoff `mutants` |
 | Equivalence, RTL match, gate-level bench | pass | pass | signoff `equiv`, `rtl`, `gatesim` |
-| Routing and DRC | 0 violations | 0 (router's checker and the kit's KLayout deck) | signoff `routing`, `drc` |
-| Antennas | 0 | 581 nets (no repair round in this final) | signoff `antenna` |
+| Routing and DRC | 0 violations | router's checker 0 (run 13); the kit's KLayout deck had not finished on run 13 (run 12: 0) | signoff `routing`, `drc` |
+| Antennas | 0 | 600 nets (no repair round in this final) | signoff `antenna`, run 13 |
 | LVS | pass | signals and ports match; each supply is 7 pieces joined by the chip's met5 | signoff `lvs` |
 | Power grid in one piece | pass | fails for the same reason (tool row); `make check-supply` passes | signoff `grid` |
-| Static IR drop | <= 3% | signoff stops on the pieces (tool row); `make check-ir` 0.14% VDD, 0.09% VSS | signoff `ir`, `make check-ir` |
-| Power at the workload | | 112.96 mW | signoff `power` |
+| Static IR drop | <= 3% | signoff stops on the pieces (tool row); `make check-ir` 0.16% VDD, 0.10% VSS | signoff `ir`, `make check-ir`, run 13 |
+| Power at the workload | | 112.96 mW (run 12; run 13's passed, figure not read) | signoff `power` |
 | Die area (bounding box) | goal at freeze | 6,377,236 um2 | signoff `placement` |
-| Scan shift, 9 chains | pass | pass, 1,653 cycles | `make scan-final` |
+| Scan shift, 9 chains | pass | pass, 1,653 cycles | `make scan-final`, run 13 |
 | Four-state reset check | pass | pass | `make xstate` |
-| SRAM capture margin | >= 0 | pass, worst hold 0.209 ns (u_decision1) | `make sram-margin-final` |
-| Trunk share, bands, padding | 90%, 0, all | **87.7%**, 0, all 20,745 (run 10: 90.4%) | `make check-rules` |
+| SRAM capture margin | >= 0 | pass, worst hold 0.487 ns (u_decision1), worst setup 0.796 ns (u_llr0) | `make sram-margin-final`, run 13 |
+| Trunk share, bands, padding | 90%, 0, all | **87.8%**, 0, all 20,745 (run 12: 87.7%) | `make check-rules`, run 13 |
 
 ## Closed and open
 
@@ -93,7 +92,8 @@ Closed:
   13.1 of the specification. The 6.0 ns mapping target changed no RTL.
 
 Open:
-- Setup, -0.909 ns on the run 12 final, in lane compare paths. The ECO
+- Setup, -0.750 ns on the run 13 final (-0.909 ns on run 12), in lane
+  compare paths. The ECO
   stages (`make eco`) repair on routed parasitics; on run 12 the repair
   reported -0.157 ns with 3 endpoints, but its antenna round stopped the
   routing (DRT-0352) and no ECO database was written. By reading the
@@ -104,15 +104,22 @@ Open:
   refuses (DRT-0352). The flow now passes
   `-allow_congestion`, repairs the first routing's antennas ahead of the
   ECO's single routing, and splits the ECO into a repair stage
-  (`5_3_eco_repair`) and a routing stage (`5_3_eco`). None of this has run
-  on a routed database yet.
-- Hold (-0.295 ns at tt), slew on the unbuffered `scan_mode` net, the
-  `rst_core_n` and `scan_in[3]` port buffers and 581 antenna nets, all on
-  run 12. The ECO stages address each of them, from run 13 with repair at
-  tt too and a buffer on `scan_in[3]`, not yet run on a routed database.
+  (`5_3_eco_repair`) and a routing stage (`5_3_eco`). On run 13 the
+  repair stage reached -0.155 ns with 4 endpoints; the routing stage
+  inserted 3,004 diodes, read its guides without DRT-0352, and had not
+  finished its routing at landing. No ECO database has been signed off.
+- Hold (-0.154 ns at ss on run 13, -0.295 ns at tt on run 12), slew
+  (2,912 pins on run 13), the port buffers (`out_ready`, `rst_core_n` and
+  `scan_in[1]` on run 13; `rst_core_n` and `scan_in[3]` on run 12) and
+  600 antenna nets. The ECO stages address each of them, from run 13
+  with hold repair at tt too, except the port buffers: they buffer
+  `rst_core_n`, `scan_mode` and `scan_in[3]` by name, while the unbuffered
+  ports change from run to run (probably removed by `repair_timing`'s
+  unbuffer move, not yet read).
 - Clocks. Run 12's tree balances the clock gates' subtrees with 319
   delay buffers, for 7.4 ns of insertion delay at ss; port skew is
-  0.636 ns and clock slew 722 ps at tt. Run 13 splits each clock gate by
+  0.636 ns and clock slew 722 ps at tt. Run 13's tree signs off at 355 ps
+  of clock slew on 33 pins, but 1.531 ns of port skew (49 of 58). It splits each clock gate by
   region and sizes it up, characterises the tree to 200 ps at ss, repeats
   long clock wires and upsizes slow tree drivers: on placement estimates
   its worst clock-pin slew at tt is 286 ps (963 pins over 150 ps before
@@ -126,8 +133,9 @@ Open:
   clean after 28 passes and 3 hours 17 minutes; its first four passes took
   21 to 24 minutes each, and six later ones seven to thirteen minutes,
   mostly on one thread, on met1 shorts.
-- Clock-trunk share on met3 and met4 is 87.7% on run 12 (at least 90%),
-  with 16 mm of trunk wire on met1 and met2; run 10 had 90.4%. The cause
+- Clock-trunk share on met3 and met4 is 87.8% on run 13 and 87.7% on
+  run 12 (at least 90%), with 17 mm of trunk wire on met1 and met2; run
+  10 had 90.4%. The cause
   has not been read.
 - Supplies. Each SRAM ring joins the grid only through the chip's met5,
   so `grid`, `ir` and `lvs` see seven pieces per supply. These are tool
