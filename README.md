@@ -10,7 +10,7 @@ an L-shaped outline with six SRAM macros, under the chip's manufacturability
 rules (met4 bands reserved for the chip, padding of scan and wide cells,
 clock trunks on met3 and met4).
 
-![Final layout, run 12](doc/figures/final_layout.png)
+![Final layout, run 13 (routing taken straight to the final), written by the final stage](doc/figures/final_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
