@@ -30,7 +30,9 @@ round is in these figures. `signoff run signoff/gc_decoder.toml` ran on
 its GDS in both modes at all corners, with every failed item listed in
 `signoff/pending`, except that its KLayout DRC had not finished when this
 README was written; the `clocks` check failed on two port-skew items
-(at tt, and in shift) that the pending list now covers by `port_skew/*`.
+(at tt, and in shift) that the pending list now covers by `port_skew/*`. `runs/signoff.csv`
+still holds run 12's figures, since `make record` reads the report that a
+sign-off run writes at its end.
 The ECO stages were running on this routing at the same time: their
 repair reached -0.155 ns of setup and met hold at all three corners in
 their own report, and their rerouting had not finished. Every figure
