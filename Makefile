@@ -140,7 +140,7 @@ include flow/pnr.mk
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-.PHONY: clock-report check-rules check-supply check-ir negative negative-final record scan-final xstate sram-margin-final power-sources signoff
+.PHONY: clock-report check-rules check-ir negative negative-final record scan-final xstate sram-margin-final power-sources signoff
 
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -150,12 +150,6 @@ OR_PYTHON    = openroad -python -no_init -no_splash -exit
 check-rules: $(FINAL_ODB)
 	RULES_DB=$(FINAL_ODB) RULES_REPORT=$(BUILD_DIR)/reports/check_rules.rpt \
 	    $(OR_PYTHON) scripts/check_rules.py
-
-# Supply pieces and ring pins, which the grid check of signoff cannot judge
-# while the chip's met5 joins the SRAM rings
-check-supply: $(FINAL_ODB)
-	SUPPLY_DB=$(FINAL_ODB) SUPPLY_REPORT=$(BUILD_DIR)/reports/check_supply.rpt \
-	    openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
 # Static drop of the standard-cell grid, which the IR check of signoff
 # cannot judge while the chip's met5 joins the SRAM rings. It reads the
@@ -183,7 +177,6 @@ negative: $(PLACED_ODB)
 	tests/xstate/negative.sh build/negative
 	tests/scan/negative.sh $(PLACED_ODB) build/negative
 	tests/sram_margin/run.sh $(PLACED_ODB) build/negative
-	tests/supply/run.sh $(PLACED_ODB) build/negative/supply
 
 # The checks that need the routed block, on broken copies of their inputs
 negative-final: $(FINAL_ODB)
@@ -222,7 +215,6 @@ signoff: $(FINAL_GDS) views
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-rules       || failed="$$failed check-rules"; \
-	$(MAKE) --no-print-directory check-supply      || failed="$$failed check-supply"; \
 	$(MAKE) --no-print-directory check-ir          || failed="$$failed check-ir"; \
 	$(MAKE) --no-print-directory scan-final        || failed="$$failed scan-final"; \
 	$(MAKE) --no-print-directory xstate            || failed="$$failed xstate"; \

@@ -146,17 +146,20 @@ The pins are placed by interface as listed in the following table.
 
 The grid uses met1 rails and vertical met4 straps of 1.6 um, alternating
 between VDD and VSS every 30 um, which are the block's supply pins. No strap
-lies in a band. The SRAMs' supply rings are closed in by the macros' own
-obstructions on met1 to met4, so their met4 sides are exported as VDD and
-VSS pin shapes (24 in all) for the chip's met5 to drop onto. The chip's met5
-grid is assumed horizontal at a 180 um pitch, so it crosses every third strap
-of each supply and at least two points of every ring side.
+lies in a band. The chip's met5 grid is assumed horizontal at a 180 um
+pitch, so it crosses every third strap of each supply, and those crossings
+are the feed points of the sign-off IR-drop run.
 
-Within the block each supply net is therefore in seven pieces, the
-standard-cell grid and one ring for each SRAM, which only the chip's met5
-joins. ``make check-supply`` checks that the grid is one piece with its own
-strap pins once the rings are set aside, and that every ring side is a
-block pin on met4.
+Each SRAM's supply ring has its vertical sides on met4, vssd1 1.36 to 3.1 um
+and vccd1 4.76 to 6.5 um in from the left and right edges. A 1.74 um strap
+is laid over each side and carried 20 um past the macro's edge into the
+rows, wherever the rows lie and no other met4 is within 1 um. Via stacks
+join it there to the followpin rails of its own net, three to fourteen for
+each ring. Each supply is therefore one piece inside the block. The macros'
+abstracts enclose the sides with thin obstructions at the edges, but the
+macros' layouts hold no met4 there. The power grid stage checks both supplies
+with ``check_power_grid``, with the macros connected, and stops if either is
+cut.
 
 6. Clock Trees
 ==============

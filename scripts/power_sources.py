@@ -4,7 +4,7 @@
 
 # Run by make power-sources with openroad -python. Writes the sign-off
 # configuration's feed points, one for each crossing of a chip met5 strap
-# with a block supply pin on met4 (straps and SRAM ring sides).
+# with a block supply pin on met4 (the grid's straps).
 
 import os
 import sys

@@ -101,6 +101,11 @@ set strap_layer         met4
 set strap_width         1.6
 set strap_pitch         60.0
 
+# Straps over the SRAM rings' met4 sides reach this far into the rows, past
+# three or four rails of their own net, and keep this clear of other met4
+set ring_strap_reach     20.0
+set ring_strap_clearance 1.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

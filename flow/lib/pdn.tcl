@@ -70,78 +70,192 @@ foreach name [list $power_net $ground_net] {
 }
 
 # ----------------------------------------------------------------------------
-# Grid check
+# SRAM ring joins
 # ----------------------------------------------------------------------------
 
-# Each SRAM ring is a piece of its own, joined to the grid only by the chip's
-# met5, and check_power_grid wants one piece. The grid is checked with the
-# macros' supply pins set aside, which global_connect then restores.
+# Each SRAM's supply ring has its vertical sides on met4. A strap is laid
+# over every side and carried out across the macro's edges into the rows,
+# where via stacks join it to the followpin rails of its own net, so each
+# supply is one piece inside the block. The macros' abstracts close the
+# sides in with thin obstructions at the edges; the macros' layouts hold no
+# met4 there.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-foreach inst $macros {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            $iterm disconnect
+
+set core      [$block getCoreArea]
+set reach     [expr {int($ring_strap_reach * $units)}]
+set halo      [expr {int($macro_halo * $units)}]
+set clearance [expr {int($ring_strap_clearance * $units)}]
+
+# Via stacks from met1 to the strap layer, taken from a crossing of a
+# strap and a rail that pdngen made
+proc rail_via_stack {net} {
+    set stacks [dict create]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+                dict lappend stacks [$box getViaXY] [$box getBlockVia]
+            }
         }
     }
+    dict for {xy vias} $stacks {
+        set layers [lsort [lmap via $vias {[$via getBottomLayer] getName}]]
+        if {$layers eq {met1 met2 met3}} {
+            return $vias
+        }
+    }
+    utl::error FLW 22 "No met1 to met4 via stack on [$net getName]."
 }
-check_power_grid -net $power_net
-check_power_grid -net $ground_net
-global_connect
 
-# ----------------------------------------------------------------------------
-# SRAM ring pins
-# ----------------------------------------------------------------------------
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
 
-# The macros' own obstructions close their rings in on met1 to met4, so the
-# rings' met4 sides become pins of the block for the chip's met5
-set rings 0
+# Shapes that a strap must keep clear of: other macros with their halos,
+# and met4 of the other supply or of the reserved bands
+proc strap_is_clear {rect net inst} {
+    foreach other $::macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[overlaps $rect [list [expr {[$box xMin] - $::halo}] [expr {[$box yMin] - $::halo}]                 [expr {[$box xMax] + $::halo}] [expr {[$box yMax] + $::halo}]]]} {
+            return 0
+        }
+    }
+    lassign $rect x0 y0 x1 y1
+    set grown [list [expr {$x0 - $::clearance}] $y0 [expr {$x1 + $::clearance}] $y1]
+    foreach other [list $::power_net $::ground_net] {
+        if {$other eq [$net getName]} {
+            continue
+        }
+        foreach swire [[$::block findNet $other] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $::strap_layer
+                    && [overlaps $grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+                    return 0
+                }
+            }
+        }
+    }
+    foreach obstruction [$::block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $::strap_layer
+            && [overlaps $grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Followpin rails of a net that cross a vertical strap
+proc rails_across {net x0 y0 x1 y1} {
+    set crossings {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met1"
+                && [$box xMin] <= $x0 && [$box xMax] >= $x1
+                && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                lappend crossings [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    return [lsort -integer -unique $crossings]
+}
+
+set strap_layer_object [$tech findLayer $strap_layer]
+set joins [dict create]
 foreach inst $macros {
     set master [$inst getMaster]
     set box    [$inst getBBox]
-    set left   [$box xMin]
-    set bottom [$box yMin]
     set width  [$master getWidth]
     set height [$master getHeight]
-    set orient [$inst getOrient]
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
         if {[$iterm getSigType] ni {POWER GROUND}} {
             continue
         }
+        set net [$iterm getNet]
         if {$net eq "NULL"} {
             utl::error FLW 21 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected."
         }
-        set bterm [$block findBTerm [$net getName]]
+        set stack [rail_via_stack $net]
+        set swire [odb::dbSWire_create $net ROUTED]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach shape [$mpin getGeometry] {
-                if {[$shape getTechLayer] ne $pin_layer} {
+                if {[$shape getTechLayer] ne $strap_layer_object} {
                     continue
                 }
-
                 # Macro shape to die coordinates, never turned
                 lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-                switch $orient {
+                switch [$inst getOrient] {
                     R0   { set rect [list $x0 $y0 $x1 $y1] }
                     R180 { set rect [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
                     MX   { set rect [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
                     MY   { set rect [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
-                    default { utl::error FLW 20 "Macro [$inst getName] is turned ($orient)." }
+                    default { utl::error FLW 20 "Macro [$inst getName] is turned ([$inst getOrient])." }
                 }
                 lassign $rect x0 y0 x1 y1
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin $pin_layer \
-                    [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]
-                $bpin setPlacementStatus FIRM
-                incr rings
+                set x0 [expr {[$box xMin] + $x0}]
+                set x1 [expr {[$box xMin] + $x1}]
+                set y0 [expr {[$box yMin] + $y0}]
+                set y1 [expr {[$box yMin] + $y1}]
+                if {$y1 - $y0 < $x1 - $x0} {
+                    continue
+                }
+
+                # Out across the bottom and the top edge, where rows lie
+                set rails {}
+                foreach {from to} [list [expr {[$box yMin] - $reach}] [$box yMin] [$box yMax] [expr {[$box yMax] + $reach}]] {
+                    if {$from < [$core yMin] || $to > [$core yMax]} {
+                        continue
+                    }
+                    set end [list $x0 $from $x1 $to]
+                    set found [rails_across $net $x0 $from $x1 $to]
+                    if {![llength $found] || ![strap_is_clear $end $net $inst]} {
+                        continue
+                    }
+                    set y0 [expr {min($y0, $from)}]
+                    set y1 [expr {max($y1, $to)}]
+                    lappend rails {*}$found
+                }
+                if {![llength $rails]} {
+                    continue
+                }
+                odb::dbSBox_create $swire $strap_layer_object $x0 $y0 $x1 $y1 STRIPE
+                set xc [expr {($x0 + $x1) / 2}]
+                foreach y $rails {
+                    foreach via $stack {
+                        odb::dbSBox_create $swire $via $xc $y STRIPE
+                    }
+                }
+                dict incr joins "[$inst getName] [$net getName]" [llength $rails]
             }
         }
     }
 }
-utl::report "SRAM ring sides exported as supply pins: $rings"
+
+# Every ring of every macro must reach the rows
+foreach inst $macros {
+    foreach net [list $power_net $ground_net] {
+        set key "[$inst getName] $net"
+        if {![dict exists $joins $key]} {
+            utl::error FLW 23 "The $net ring of [$inst getName] reaches no rail."
+        }
+        utl::report "Ring join [$inst getName] $net: [dict get $joins $key] via stacks"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Grid check
+# ----------------------------------------------------------------------------
+
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
 
 write_stage 2_floorplan
