@@ -221,3 +221,15 @@ signoff: $(FINAL_GDS) views
 	$(MAKE) --no-print-directory sram-margin-final || failed="$$failed sram-margin-final"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# ----------------------------------------------------------------------------
+# Four-state check on broken RTL copies
+# ----------------------------------------------------------------------------
+
+# The part of make negative that needs only the RTL, so that it runs before
+# any placed database exists
+NEGATIVE_DIR ?= build/negative
+
+.PHONY: negative-xstate
+negative-xstate:
+	tests/xstate/negative.sh $(NEGATIVE_DIR)

@@ -493,10 +493,17 @@ figure ``codeword_cycles`` is the largest interval, in core cycles, between
 the ``out_last`` beats of two consecutive codewords, over the pairs in which
 the second codeword's last channel word was accepted before the first
 codeword's ``out_last`` beat, with ``out_ready`` high during both drains. In
-such a pair the decoder, and not the channel, sets the pace. The workload
-holds ``out_ready`` low until ``ch_ready`` has been low for 100 core cycles,
-which means that both LLR slots are full, and then releases it, so that
-back-to-back decodes are measured. The limit is 1,600 cycles.
+such a pair the decoder, and not the channel, sets the pace. The first pair
+after a stall is not counted, because its decode waited for a decision slot.
+The limit is 1,600 cycles.
+
+The workload sends its 12 codewords three times. Four pass at the channel's
+pace, and then ``out_ready`` is stalled nine times. Each stall is held until
+``ch_ready`` has been low for a random 100 to 800 core cycles, which means
+that both LLR slots are full. The first four stalls start up to 1,000 cycles
+after ``ch_ready`` rises again, so that the codewords stay back to back. The
+later ones start at a last beat, some cycles after it, or inside a drain.
+The run must hold at least eight codewords back to back.
 
 The latency figure ``latency_cycles`` runs from the acceptance of a lone
 codeword's last channel word to its ``out_last`` beat, with ``out_ready``

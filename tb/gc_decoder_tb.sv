@@ -17,7 +17,19 @@ module gc_decoder_tb;
   localparam int LIBRARY_CAPACITY = 512;
   localparam int WATCHDOG_CYCLES  = 30000;
   localparam int QUIET_CYCLES     = 3000;
-  localparam int STALL_LOW_CYCLES = 100;
+
+  // Workload: codewords at the channel's pace before the first stall, stalls
+  // close enough to keep the channel backed up and their spacing, stalls in
+  // all, how long ch_ready stays low before a release, and the shortest run
+  // of back-to-back codewords that the run must reach
+  localparam int WORKLOAD_PASSES   = 3;
+  localparam int STEADY_CODEWORDS  = 4;
+  localparam int CLOSE_STALLS      = 4;
+  localparam int CLOSE_DELAY_MAX   = 1000;
+  localparam int STALL_COUNT       = 9;
+  localparam int STALL_LOW_MIN     = 100;
+  localparam int STALL_LOW_MAX     = 800;
+  localparam int BACK_TO_BACK_MIN  = 8;
 
   typedef enum int {
     READY_HIGH,
@@ -30,6 +42,13 @@ module gc_decoder_tb;
     PHASE_LOW,
     PHASE_TOGGLE
   } ready_phase_t;
+
+  typedef enum int {
+    STALL_AT_LAST,
+    STALL_AFTER_DELAY,
+    STALL_AT_BEAT,
+    STALL_AFTER_READY
+  } stall_start_t;
 
   string       test_name;
   string       case_name;
@@ -173,10 +192,16 @@ module gc_decoder_tb;
   int           force_ready_edges     = 0;
   bit           ready_hold_low        = 1'b0;
 
-  // Workload stall
-  int           stall_after           = 0;
+  // Workload stalls
+  int           stalls_done           = 0;
+  bit           stall_active          = 1'b0;
   bit           stall_started         = 1'b0;
-  bit           stall_released        = 1'b0;
+  int           stall_after           = 0;
+  stall_start_t stall_start           = STALL_AT_LAST;
+  int           stall_delay           = 0;
+  int           stall_beat            = 0;
+  int           stall_hold            = STALL_LOW_MIN;
+  longint       stall_ready_cycle     = -1;
   int           stall_low_cycles      = 0;
 
   // Time base
@@ -817,7 +842,12 @@ module gc_decoder_tb;
         if (library_size < 8) begin
           fail("workload case needs at least 8 codewords");
         end
-        stall_after = library_size - 7;
+        if (!$value$plusargs("repeat=%d", repeats)) begin
+          repeats = WORKLOAD_PASSES;
+        end
+        plan_next_stall();
+        stall_after = STEADY_CODEWORDS;
+        stall_start = stall_start_t'(random_range(0, 2));
         ready_mode  = READY_WORKLOAD;
         plan_case();
       end
@@ -1453,22 +1483,67 @@ module gc_decoder_tb;
     endcase
   endfunction
 
+  // After a release ch_ready rises when a decode ends and frees an LLR slot,
+  // while the other slot still holds a codeword. The close stalls come at
+  // most CLOSE_DELAY_MAX cycles after that, ahead of the queued codeword's
+  // last beat, so that codewords stay back to back. Later ones start after
+  // four or five more codewords, at a last beat, some cycles after it, or
+  // inside the next drain, which leaves two unstalled drains after the
+  // release for a pair of the figure.
+  function automatic void plan_next_stall();
+    stall_delay = random_range(1, CLOSE_DELAY_MAX);
+    stall_beat  = random_range(1, ROWS);
+    stall_hold  = random_range(STALL_LOW_MIN, STALL_LOW_MAX);
+    if (stalls_done < CLOSE_STALLS) begin
+      stall_after = completed_library.size();
+      stall_start = STALL_AFTER_READY;
+    end else begin
+      stall_after = completed_library.size() + random_range(4, 5);
+      stall_start = stall_start_t'(random_range(0, 2));
+    end
+  endfunction
+
+  function automatic bit stall_due();
+    if (completed_library.size() < stall_after) begin
+      return 1'b0;
+    end
+    case (stall_start)
+      STALL_AFTER_READY   : return stall_ready_cycle >= 0 && clk_count >= stall_ready_cycle + longint'(stall_delay);
+      STALL_AFTER_DELAY   : return clk_count >= completed_last_cycle[stall_after - 1] + longint'(stall_delay);
+      STALL_AT_BEAT       : return completed_library.size() > stall_after || output_beat_index >= stall_beat;
+      default             : return 1'b1;
+    endcase
+  endfunction
+
+  // A stall is held until ch_ready has been low for stall_hold cycles, so
+  // both LLR slots are full and the decoder, not the channel, sets the pace
+  // after the release. No stall starts unless four packets are still to be
+  // sent, enough to fill both decision slots and both LLR slots behind it.
   function automatic logic next_ready_workload();
-    if (!stall_started && completed_library.size() > stall_after) begin
-      stall_started = 1'b1;
-      $display("bench: out_ready stalled at cycle %0d after codeword %0d", clk_count, stall_after);
-      return 1'b0;
-    end
-    if (stall_started && !stall_released) begin
-      stall_low_cycles = ch_ready ? 0 : stall_low_cycles + 1;
-      if (stall_low_cycles >= STALL_LOW_CYCLES) begin
-        stall_released = 1'b1;
-        $display("bench: out_ready released at cycle %0d", clk_count);
-        return 1'b1;
+    if (!stall_active) begin
+      if (stall_ready_cycle < 0 && ch_ready) begin
+        stall_ready_cycle = clk_count;
       end
-      return 1'b0;
+      if (stalls_done < STALL_COUNT && plan_q.size() >= 4 && stall_due()) begin
+        stall_active     = 1'b1;
+        stall_started    = 1'b1;
+        stall_low_cycles = 0;
+        $display("bench: out_ready stalled at cycle %0d, codeword %0d beat %0d, until ch_ready is low for %0d cycles",
+                 clk_count, completed_library.size(), output_beat_index, stall_hold);
+        return 1'b0;
+      end
+      return 1'b1;
     end
-    return 1'b1;
+    stall_low_cycles = ch_ready ? 0 : stall_low_cycles + 1;
+    if (stall_low_cycles >= stall_hold) begin
+      stall_active      = 1'b0;
+      stall_ready_cycle = -1;
+      stalls_done++;
+      plan_next_stall();
+      $display("bench: out_ready released at cycle %0d", clk_count);
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   always @(posedge clk) begin
@@ -1552,35 +1627,55 @@ module gc_decoder_tb;
   // Run
   // ==========================================================================
 
+  // A pair counts for the figure when the second codeword's last word was
+  // taken before the first one's last beat, with out_ready high during both
+  // drains, and the same held for the pair before it. The first pair after a
+  // stall is left out, since its decode waited for a decision slot.
   task automatic report_workload();
     longint interval;
     longint worst;
     int     pairs;
+    int     run_length;
+    int     longest_run;
     bit     bound_now;
     bit     bound_before;
 
-    worst = -1;
-    pairs = 0;
-    if (!stall_released) begin
-      fail("workload stall never backed up the channel");
+    worst       = -1;
+    pairs       = 0;
+    run_length  = 1;
+    longest_run = 1;
+    if (stall_active) begin
+      fail($sformatf("workload stall %0d never backed up the channel", stalls_done));
+    end
+    if (stalls_done == 0) begin
+      fail("workload made no stall");
     end
     for (int index = 1; index < completed_library.size(); index++) begin
       interval  = completed_last_cycle[index] - completed_last_cycle[index - 1];
-      bound_now = completed_accept_ns[index] < completed_last_ns[index - 1]
-                  && completed_clean[index - 1] && completed_clean[index];
-      bound_before = index >= 2
-                     && completed_accept_ns[index - 1] < completed_last_ns[index - 2]
-                     && completed_clean[index - 2] && completed_clean[index - 1];
-      if (bound_now && bound_before) begin
-        $display("bench: codewords %0d and %0d leave %0d cycles apart, counted", index - 1, index, interval);
-      end else if (bound_now) begin
-        $display("bench: codewords %0d and %0d leave %0d cycles apart, first after the backlog",
-                 index - 1, index, interval);
+      bound_now = completed_accept_ns[index] < completed_last_ns[index - 1];
+      bound_before = index >= 2 && completed_accept_ns[index - 1] < completed_last_ns[index - 2];
+      run_length   = bound_now ? run_length + 1 : 1;
+      longest_run  = run_length > longest_run ? run_length : longest_run;
+      if (!bound_now) begin
+        continue;
       end
-      if (bound_now && bound_before) begin
+      if (!completed_clean[index - 1] || !completed_clean[index]) begin
+        $display("bench: codewords %0d and %0d leave %0d cycles apart, a drain stalled", index - 1, index, interval);
+      end else if (!bound_before || !completed_clean[index - 2]) begin
+        $display("bench: codewords %0d and %0d leave %0d cycles apart, first after a stall",
+                 index - 1, index, interval);
+      end else begin
+        $display("bench: codewords %0d and %0d leave %0d cycles apart, counted (library %0d)",
+                 index - 1, index, interval, completed_library[index]);
         pairs++;
         worst = interval > worst ? interval : worst;
       end
+    end
+    $display("bench: %0d stalls, %0d codewords back to back at most, %0d pairs counted",
+             stalls_done, longest_run, pairs);
+    if (longest_run < BACK_TO_BACK_MIN) begin
+      fail($sformatf("workload held at most %0d codewords back to back, fewer than %0d",
+                     longest_run, BACK_TO_BACK_MIN));
     end
     if (pairs == 0) begin
       fail("workload measured no back-to-back codeword pair");
@@ -1650,7 +1745,9 @@ module gc_decoder_tb;
     if (completed_library.size() == 0) begin
       fail("no codeword was checked");
     end
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

@@ -33,14 +33,20 @@ done
 grep -q "^module sky130_fd_sc_hd__sdlclkp_2 " "$cells/sky130_fd_sc_hd.v" \
   || fail "no sky130_fd_sc_hd__sdlclkp_2 in $cells/sky130_fd_sc_hd.v"
 
+# Copy with probes, so that an unknown register or condition is reported
+probed="$out/rtl_probed"
+rm -rf "$probed"
+mkdir -p "$out"
+python3 tests/xstate/instrument.py "$rtl_dir" "$probed" || fail "instrumenting $rtl_dir"
+
 # Packages first, gc_pkg ahead of the others
-packages="$rtl_dir/gc_pkg.sv"
+packages="$probed/gc_pkg.sv"
 units=""
-for file in "$rtl_dir"/*.sv; do
+for file in "$probed"/*.sv; do
   case "$file" in
-    "$rtl_dir/gc_pkg.sv") ;;
-    *_pkg.sv)             packages="$packages $file" ;;
-    *)                    units="$units $file" ;;
+    "$probed/gc_pkg.sv") ;;
+    *_pkg.sv)            packages="$packages $file" ;;
+    *)                   units="$units $file" ;;
   esac
 done
 
@@ -48,7 +54,6 @@ done
 # Build
 # ----------------------------------------------------------------------------
 
-mkdir -p "$out"
 rm -f "$out/xstate.vvp" "$out"/*.log
 
 # The bench goes first so that its timescale covers the RTL.
@@ -73,21 +78,29 @@ for seed in $seeds; do
   log="$out/seed_$seed.log"
   status=0
   timeout $run_limit vvp -n "$out/xstate.vvp" +seed="$seed" > "$log" 2>&1 || status=$?
-  grep -E "^(ERROR [0-9]|XSTATE)" "$log" || true
+  grep -E "^(ERROR [0-9]|XSTATE)" "$log" | head -20 || true
   if [ $status -eq 124 ]; then
     fail "seed $seed timed out after $run_limit s"
   fi
   if [ $status -ne 0 ]; then
     fail "seed $seed exit status $status, see $log"
   fi
-  grep -q "^XSTATE PASS" "$log" || fail "seed $seed without a PASS line, see $log"
 
   # RTL assertions may fire on unknown inputs before the resets, never after
-  assertions=$(sed -n '/^XSTATE resets applied/,$p' "$log" | grep -c "^ERROR: " || true)
+  after_reset=$(sed -n '/^XSTATE resets applied/,$p' "$log")
+  assertions=$(grep -c "^ERROR: " <<< "$after_reset" || true)
   if [ "$assertions" -ne 0 ]; then
-    sed -n '/^XSTATE resets applied/,$p' "$log" | grep -m 5 -A 1 "^ERROR: " || true
+    grep -m 5 -A 1 "^ERROR: " <<< "$after_reset" || true
     fail "seed $seed with $assertions RTL assertion failures after the resets, see $log"
   fi
+
+  # Probes report only once the first reset has acted
+  probes=$(grep -cE "^ERROR [0-9.]+ ns (register|condition|case)" "$log" || true)
+  if [ "$probes" -ne 0 ]; then
+    grep -m 5 -E "^ERROR [0-9.]+ ns (register|condition|case)" "$log" || true
+    fail "seed $seed with $probes unknown registers or conditions after the resets, see $log"
+  fi
+  grep -q "^XSTATE PASS" "$log" || fail "seed $seed without a PASS line, see $log"
 done
 
 echo "XSTATE PASS all seeds ($seeds)"

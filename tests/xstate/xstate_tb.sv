@@ -15,7 +15,7 @@ module xstate_tb;
   localparam real CHANNEL_PHASE_NS = 3.3;
   localparam real UNKNOWN_NS       = 51.1;
   localparam real RESET_NS         = 200.0;
-  localparam int  SETTLE_CYCLES    = 4;
+  localparam real RESET_ACT_NS     = 1.0;
   localparam int  READY_LOW_CYCLES = 32;
   localparam int  IDLE_CYCLES      = 120;
   localparam int  ACCEPT_LIMIT     = 400;
@@ -75,20 +75,48 @@ module xstate_tb;
   end
 
   // ==========================================================================
+  // Probe samples
+  // ==========================================================================
+
+  // The probes that tests/xstate/instrument.py adds to the RTL copy read
+  // armed and wait on sample. Samples fall on the falling edges, half a
+  // cycle away from every register update.
+  bit   armed        = 1'b0;
+  int   sample_count = 0;
+  event sample;
+
+  task automatic take_sample();
+    sample_count = sample_count + 1;
+    -> sample;
+  endtask
+
+  always @(negedge clk) begin
+    if (armed) begin
+      take_sample();
+    end
+  end
+
+  always @(negedge ch_clk) begin
+    if (armed) begin
+      take_sample();
+    end
+  end
+
+  // ==========================================================================
   // Output checks
   // ==========================================================================
 
   bit    checking      = 1'b0;
   int    samples       = 0;
   int    unknown_count = 0;
-  int    valid_count   = 0;
+  int    rule_count    = 0;
   string first_failure = "";
 
   task automatic note_failure(input string message);
     if (first_failure == "") begin
       first_failure = message;
     end
-    if (unknown_count + valid_count <= REPORT_LIMIT) begin
+    if (unknown_count + rule_count <= REPORT_LIMIT) begin
       $display("ERROR %0.1f ns %s", $realtime, message);
     end
   endtask
@@ -97,37 +125,47 @@ module xstate_tb;
     samples = samples + 1;
     if ($isunknown(ch_ready)) begin
       unknown_count = unknown_count + 1;
-      note_failure($sformatf("ch_ready = %b at %s edge", ch_ready, edge_name));
+      note_failure($sformatf("ch_ready = %b at %s", ch_ready, edge_name));
     end
     if ($isunknown(out_valid)) begin
       unknown_count = unknown_count + 1;
-      note_failure($sformatf("out_valid = %b at %s edge", out_valid, edge_name));
+      note_failure($sformatf("out_valid = %b at %s", out_valid, edge_name));
     end
     if ($isunknown(out_last)) begin
       unknown_count = unknown_count + 1;
-      note_failure($sformatf("out_last = %b at %s edge", out_last, edge_name));
+      note_failure($sformatf("out_last = %b at %s", out_last, edge_name));
     end
     if ($isunknown(scan_out)) begin
       unknown_count = unknown_count + 1;
-      note_failure($sformatf("scan_out = %b at %s edge", scan_out, edge_name));
+      note_failure($sformatf("scan_out = %b at %s", scan_out, edge_name));
+    end
+
+    // No port accepts a transfer while the logic behind it is in reset
+    if (rst_ch_n === 1'b0 && ch_ready !== 1'b0) begin
+      rule_count = rule_count + 1;
+      note_failure($sformatf("ch_ready = %b while rst_ch_n is low at %s", ch_ready, edge_name));
+    end
+    if (rst_core_n === 1'b0 && out_valid !== 1'b0) begin
+      rule_count = rule_count + 1;
+      note_failure($sformatf("out_valid = %b while rst_core_n is low at %s", out_valid, edge_name));
     end
 
     // No codeword is sent, so no beat may leave
     if (out_valid === 1'b1) begin
-      valid_count = valid_count + 1;
-      note_failure($sformatf("out_valid high without a codeword at %s edge", edge_name));
+      rule_count = rule_count + 1;
+      note_failure($sformatf("out_valid high without a codeword at %s", edge_name));
     end
   endtask
 
   always @(posedge clk) begin
     if (checking) begin
-      check_outputs("clk");
+      check_outputs("clk edge");
     end
   end
 
   always @(posedge ch_clk) begin
     if (checking) begin
-      check_outputs("ch_clk");
+      check_outputs("ch_clk edge");
     end
   end
 
@@ -153,11 +191,42 @@ module xstate_tb;
   end
 
   // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Each reset is checked just after it has acted and again just after its
+  // release, ahead of the next clock edge.
+  task automatic pulse_reset(input bit core, input bit channel, input string name);
+    $display("XSTATE %s low at %0.1f ns", name, $realtime);
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    if (channel) begin
+      rst_ch_n = 1'b0;
+    end
+    #(RESET_ACT_NS);
+    check_outputs({name, " asserted"});
+    take_sample();
+    #(RESET_NS - RESET_ACT_NS);
+    if (core) begin
+      rst_core_n = 1'b1;
+    end
+    if (channel) begin
+      rst_ch_n = 1'b1;
+    end
+    #0.1;
+    check_outputs({name, " released"});
+    take_sample();
+  endtask
+
+  // ==========================================================================
   // Channel words
   // ==========================================================================
 
-  int accepted = 0;
+  int accepted      = 0;
+  bit channel_reset = 1'b0;
 
+  // A channel reset drops the rest of the packet, so the word is given up
   task automatic send_word(input logic [15:0] word);
     int waited;
 
@@ -165,7 +234,7 @@ module xstate_tb;
     ch_data  <= word;
     waited = 0;
     @(posedge ch_clk);
-    while (ch_ready !== 1'b1) begin
+    while (ch_ready !== 1'b1 && !channel_reset) begin
       waited = waited + 1;
       if (waited == ACCEPT_LIMIT) begin
         $display("XSTATE FAIL word %0d (%h) not accepted in %0d ch_clk cycles", accepted, word, ACCEPT_LIMIT);
@@ -173,7 +242,9 @@ module xstate_tb;
       end
       @(posedge ch_clk);
     end
-    accepted = accepted + 1;
+    if (!channel_reset) begin
+      accepted = accepted + 1;
+    end
     ch_valid <= 1'b0;
     ch_data  <= 'x;
 
@@ -181,6 +252,22 @@ module xstate_tb;
     repeat ($urandom_range(2, 0)) begin
       @(posedge ch_clk);
     end
+  endtask
+
+  task automatic send_skipped(input int length);
+    send_word({4'h3, 12'(length)});
+    for (int word = 0; word < length && !channel_reset; word++) begin
+      send_word(16'($urandom));
+    end
+  endtask
+
+  task automatic send_config();
+    send_word(16'h2005);
+    send_word(16'h3210);
+    send_word(16'h7654);
+    send_word(16'hba98);
+    send_word(16'hfedc);
+    send_word(16'h0001);
   endtask
 
   // ==========================================================================
@@ -197,22 +284,26 @@ module xstate_tb;
     // Every input unknown, clocks running
     #(UNKNOWN_NS);
 
-    // Both resets at their minimum length
+    // Both resets at their minimum length, checked from the moment they act.
+    // Assertions in the RTL may fire on the unknown inputs before this line.
     scan_en    = 1'b0;
     scan_mode  = 1'b0;
     rst_core_n = 1'b0;
     rst_ch_n   = 1'b0;
+    #(RESET_ACT_NS);
     $display("XSTATE resets applied at %0.1f ns", $realtime);
-    #(RESET_NS);
+    armed    = 1'b1;
+    checking = 1'b1;
+    check_outputs("both resets asserted");
+    take_sample();
+    #(RESET_NS - RESET_ACT_NS);
     rst_core_n = 1'b1;
     rst_ch_n   = 1'b1;
     ch_valid   = 1'b0;
     out_ready  = 1'b0;
-
-    repeat (SETTLE_CYCLES) begin
-      @(posedge ch_clk);
-    end
-    checking = 1'b1;
+    #0.1;
+    check_outputs("both resets released");
+    take_sample();
 
     // Idle after release
     repeat (IDLE_CYCLES) begin
@@ -220,19 +311,41 @@ module xstate_tb;
     end
 
     // Configuration packet with identity mapping
-    send_word(16'h2005);
-    send_word(16'h3210);
-    send_word(16'h7654);
-    send_word(16'hba98);
-    send_word(16'hfedc);
-    send_word(16'h0001);
+    send_config();
 
     // Empty headers and one skipped packet
     send_word(16'h0000);
     send_word(16'h0000);
-    send_word(16'h3002);
-    send_word(16'($urandom));
-    send_word(16'($urandom));
+    send_skipped(2);
+    send_word(16'h0000);
+
+    // Core reset alone inside a packet, which the channel side discards
+    fork
+      send_skipped(40);
+      begin
+        repeat ($urandom_range(20, 5)) begin
+          @(posedge ch_clk);
+        end
+        #($urandom_range(9000, 1000) / 1000.0);
+        pulse_reset(1'b1, 1'b0, "rst_core_n");
+      end
+    join
+    send_config();
+
+    // Channel reset alone inside a packet, after which a header comes first
+    fork
+      send_skipped(40);
+      begin
+        repeat ($urandom_range(20, 5)) begin
+          @(posedge ch_clk);
+        end
+        #($urandom_range(9000, 1000) / 1000.0);
+        channel_reset = 1'b1;
+        pulse_reset(1'b0, 1'b1, "rst_ch_n");
+      end
+    join
+    channel_reset = 1'b0;
+    send_config();
     send_word(16'h0000);
 
     repeat (IDLE_CYCLES) begin
@@ -240,12 +353,13 @@ module xstate_tb;
     end
 
     // Verdict
-    if (unknown_count == 0 && valid_count == 0) begin
-      $display("XSTATE PASS seed %0d, %0d samples, %0d words accepted", seed, samples, accepted);
+    if (unknown_count == 0 && rule_count == 0) begin
+      $display("XSTATE PASS seed %0d, %0d output samples, %0d probe samples, %0d words accepted",
+               seed, samples, sample_count, accepted);
       $finish;
     end
-    $display("XSTATE FAIL seed %0d, %0d unknown and %0d unexpected samples of %0d, first: %s",
-             seed, unknown_count, valid_count, samples, first_failure);
+    $display("XSTATE FAIL seed %0d, %0d unknown and %0d rule failures in %0d output samples, first: %s",
+             seed, unknown_count, rule_count, samples, first_failure);
     $fatal(1);
   end
 
