@@ -233,3 +233,40 @@ NEGATIVE_DIR ?= build/negative
 .PHONY: negative-xstate
 negative-xstate:
 	tests/xstate/negative.sh $(NEGATIVE_DIR)
+
+# ----------------------------------------------------------------------------
+# Scan and clock-gating reports
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-report gating-report negative-reports
+
+# As for clock-report, the database is not a prerequisite, so that a report
+# can read another build's database without make rebuilding it
+REPORT_DB       ?= $(FINAL_ODB)
+REPORT_SPEF     ?= $(BUILD_DIR)/final/$(DESIGN).spef
+GATING_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+TYPICAL_LIB     ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TYPICAL_LIBS     = $(TYPICAL_LIB) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+GATING_INPUTS    = GATING_LIBS="$(TYPICAL_LIBS)" GATING_SPEF=$(REPORT_SPEF) \
+                   GATING_SDC=constraints/$(DESIGN)_common.sdc
+
+# Scan share, chains, balance and the flops left off
+scan-report:
+	@test -f $(REPORT_DB) || { echo "scan-report: no $(REPORT_DB)"; exit 1; }
+	SCAN_REPORT_DB=$(REPORT_DB) SCAN_REPORT=$(BUILD_DIR)/reports/scan_report.rpt \
+	    openroad -threads 1 -no_init -no_splash -exit scripts/scan_report.tcl
+
+# Registers behind gates, and clock power at tt with the workload's activity,
+# which a sign-off run writes
+gating-report:
+	@for file in $(REPORT_DB) $(REPORT_SPEF) $(GATING_ACTIVITY); do \
+	    test -f $$file || { echo "gating-report: no $$file"; exit 1; }; \
+	done
+	$(GATING_INPUTS) GATING_DB=$(REPORT_DB) GATING_ACTIVITY=$(GATING_ACTIVITY) \
+	    GATING_REPORT=$(BUILD_DIR)/reports/gating_report.rpt \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/gating_report.tcl
+
+# Both reports on broken copies of their inputs, where they must fail
+negative-reports:
+	tests/scan_report/run.sh $(REPORT_DB) $(NEGATIVE_DIR)/scan_report
+	$(GATING_INPUTS) tests/gating_report/run.sh $(REPORT_DB) $(GATING_ACTIVITY) $(NEGATIVE_DIR)/gating_report
