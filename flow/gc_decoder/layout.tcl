@@ -8,6 +8,7 @@
 
 set corner_libs {
     slow ss_100C_1v60
+    typ  tt_025C_1v80
     fast ff_n40C_1v95
 }
 
@@ -19,17 +20,26 @@ set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size  24
 set clock_cluster_um    60
-set clock_buffer_um     200
+set clock_buffer_um     600
 set clock_tree_options  {}
 
 # Sign-off holds clock pins to 150 ps at tt; ss slews run about 1.7 times
 # tt's. The tree builder's segments are characterised to 200 ps at ss, and
 # any tree buffer whose loads exceed 220 ps at ss after the tree is built is
-# upsized. Clock wires over 300 um get repeaters (repair_clock_nets), the
+# upsized. Clock wires over 700 um get repeaters (repair_clock_nets), the
 # 1.5 mm wire from the port on the left edge to the root among them.
+# Repeaters are added after the tree is balanced, so each one widens the
+# registers' latency spread: on run 13's placement, 300 um repeaters and
+# 200 um between tree buffers spread it over 3.5 ns, and 700 um and 600 um
+# over 2.4 ns, for 0.4 ns more setup slack after the tree's repair.
 set clock_slew_char_s   200e-12
 set clock_slew_target_ns 0.22
-set clock_root_wire_um  300
+
+# Rounds of upsizing, then splitting the nets of the strongest buffers that
+# are still slow. On run 13's placement one split of 84 nets took the clock
+# pins over 220 ps at ss from 968 to 436.
+set clock_slew_rounds    3
+set clock_root_wire_um  700
 
 # Clock gates are sized to this cell and split by region: a gate's loads
 # are binned on this grid, and each bin with at least this many loads gets
@@ -53,6 +63,9 @@ set repair_passes       8
 # repair_design on global-route parasitics had not finished its first pass
 # of 110,478 nets after 12 minutes, so the last repair is the tree stage's.
 set repair_after_global_route 0
+
+# Hold alone is repaired again on the global routes' parasitics
+set hold_repair_after_global_route 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -99,6 +112,7 @@ set eco_route_end_passes 40
 # reported.
 set antenna_rounds       0
 
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
@@ -109,3 +123,27 @@ set fill_cells {
     sky130_fd_sc_hd__fill_2
     sky130_fd_sc_hd__fill_1
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds registers on port paths within 0.5 ns of the registers'
+# mean clock arrival at every corner. After the tree is built they are
+# brought within this much of it at ss, which leaves room for the other
+# corners, where the delay cells scale apart from the tree, and for routing.
+set port_register_tolerance_ns 0.10
+set port_register_passes       8
+
+# Delay cells for early port registers, with their delay in ns at ss
+# driving one register
+set port_register_delays {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.77
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.44
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.31
+    sky130_fd_sc_hd__clkbuf_1        0.13
+}
+
+# Input port buffers, placed this many um from the pin toward its loads
+set port_buffer_cell           sky130_fd_sc_hd__buf_4
+set port_buffer_inset          10.0

@@ -32,3 +32,83 @@ proc upsize_slow_clock_drivers {} {
     utl::report "Clock buffers upsized for slew: $resized"
     return $resized
 }
+
+# A net whose driver is already the strongest buffer and still too slow is
+# split: its loads are halved across their wider spread, and the second half
+# gets a copy of the driver on the same input net. Each driver then sits at
+# the centre of its half.
+proc centre_of {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+}
+
+set ::clock_split_count 0
+
+proc split_slow_clock_nets {} {
+    set strongest [lindex $::clock_buffers end]
+    set split 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            lappend loads $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$driver eq "NULL" || $worst <= $::clock_slew_target_ns || [llength $loads] < 4 ||
+            [[$driver getMaster] getName] ne $strongest} {
+            continue
+        }
+
+        # Halves across the wider spread
+        set xs [lmap iterm $loads {lindex [centre_of [list $iterm]] 0}]
+        set ys [lmap iterm $loads {lindex [centre_of [list $iterm]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [centre_of [list $iterm]] $axis]}]]
+        set half [expr {[llength $order] / 2}]
+        set first  [lmap entry [lrange $order 0 [expr {$half - 1}]] {lindex $entry 0}]
+        set second [lmap entry [lrange $order $half end] {lindex $entry 0}]
+
+        incr split
+        incr ::clock_split_count
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        set copy [odb::dbInst_create $::block [$driver getMaster] clkbuf_split_$::clock_split_count]
+        set out  [odb::dbNet_create $::block clknet_split_$::clock_split_count]
+        $out setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $out
+            }
+        }
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        $driver setLocation {*}[centre_of $first]
+        $copy setLocation {*}[centre_of $second]
+        $copy setPlacementStatus PLACED
+    }
+    utl::report "Clock nets split for slew: $split"
+    return $split
+}

@@ -183,10 +183,32 @@ estimate_parasitics -placement
 
 # Tree buffers whose loads see more than the ss slew target
 source [file join [file dirname [info script]] clock_slew.tcl]
-if {[upsize_slow_clock_drivers]} {
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+    if {[upsize_slow_clock_drivers] + [split_slow_clock_nets] == 0} {
+        break
+    }
     detailed_placement
     estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Port registers and input buffers
+# ----------------------------------------------------------------------------
+
+# The tree balances registers by domain and leaves port registers more
+# than a nanosecond from the mean arrival that the port budgets count from.
+# Each is brought near the mean here, ahead of timing repair. The
+# constraints are not read again, since the SDC helper warns that OpenSTA
+# can crash once an input delay with a reference pin is deleted, so repair
+# keeps the reference register chosen above. Later stages and sign-off
+# choose their own.
+source [file join [file dirname [info script]] ports.tcl]
+balance_port_registers
+
+# Inputs get a buffer at the pin, which repair_timing then keeps
+buffer_input_ports
+detailed_placement
+estimate_parasitics -placement
 
 set report_file $report_dir/4_cts.rpt
 file delete $report_file
@@ -222,6 +244,7 @@ foreach inst [$block getInsts] {
 if {[llength $floating]} {
     utl::error FLW 71 "[llength $floating] supply pins unconnected, first [lindex $floating 0]."
 }
+check_input_port_buffers
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -28,6 +28,55 @@ foreach net [$block getNets] {
 }
 utl::report "Non-default rule taken off $plain_nets clock nets."
 
+# Trunk nets are clock nets without a register clock pin, as the router
+# finds them
+set register_clock {}
+proc is_register_clock {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::register_clock $key]} {
+        set lib_pins [get_lib_pins -quiet $key]
+        dict set ::register_clock $key \
+            [expr {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_register_clock]}]
+    }
+    return [dict get $::register_clock $key]
+}
+
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[is_register_clock $iterm]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        lappend trunk_nets $net
+    }
+}
+
+# Trunk nets get a rule with each layer's own width and spacing. The router
+# assigns layers to nets with a rule first, so the trunks take met3 and met4
+# before the signals fill them. Without it they came last and dropped 2.7 mm
+# to met1 and met2 where those layers were full (run 13).
+set tech [ord::get_db_tech]
+set trunk_rule [odb::dbTechNonDefaultRule_create $block trunk_tracks]
+set bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set top    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+for {set level $bottom} {$level <= $top} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+    $layer_rule setWidth   [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+}
+foreach net $trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+}
+utl::report "Track rule put on [llength $trunk_nets] trunk nets."
+
 set_routing_layers \
     -signal [join $signal_layers -] \
     -clock  [join $clock_layers -]
@@ -68,6 +117,32 @@ if {$repair_after_global_route} {
     detailed_placement
     global_route -end_incremental \
         -congestion_report_file $report_dir/5_1_congestion_repair.rpt \
+        {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+}
+
+# Hold is repaired again on the global routes' parasitics, at every corner,
+# so that the ECO stage sees only what detailed routing changes. Only the
+# new buffers move in legalization.
+if {$hold_repair_after_global_route} {
+    global_route -start_incremental
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
+    repair_timing -hold \
+        -hold_margin $hold_margin \
+        -max_buffer_percent 5
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental \
+        -congestion_report_file $report_dir/5_1_congestion_hold.rpt \
         {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 }
 
