@@ -115,7 +115,23 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flo
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/lib/extract.tcl
 
 $(eval $(call stage,5_3_eco_repair,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,flow/lib/clock_slew.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
-$(eval $(call stage,5_3_eco,flow/lib/eco_route.tcl,$(BUILD_DIR)/5_3_eco_repair.odb,$(LAYOUT_INPUTS) $(SDC_INPUTS),$(ROUTE_THREADS)))
+# The ECO routing stops on a pin that has no access point (DRT-1231). It is
+# then run again, up to ECO_ATTEMPTS times in all, with the pins that the
+# log names in 5_3_eco_blocked.txt, whose cells eco_route.tcl moves.
+ECO_ATTEMPTS ?= 4
+ECO_LOG       = $(BUILD_DIR)/logs/5_3_eco.log
+ECO_BLOCKED   = $(BUILD_DIR)/5_3_eco_blocked.txt
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_repair.odb flow/lib/eco_route.tcl flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(BUILD_DIR)/rules/bands.tcl $(MACRO_LIBS) $(MACRO_LEFS) $(LAYOUT_INPUTS) $(SDC_INPUTS)
+	@mkdir -p $(BUILD_DIR)/logs
+	rm -f $(ECO_BLOCKED)
+	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(ECO_LOG) flow/lib/eco_route.tcl && exit 0; \
+	    grep -q 'DRT-1231' $(ECO_LOG) || exit 1; \
+	    cp $(ECO_LOG) $(BUILD_DIR)/logs/5_3_eco_attempt$$attempt.log; \
+	    sed -n 's/.*Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOG) >> $(ECO_BLOCKED); \
+	    echo "5_3_eco: attempt $$attempt stopped on pins without access: $$(sort -u $(ECO_BLOCKED) | tr '\n' ' ')"; \
+	done; exit 1
 
 # The final database comes straight from routing, or from the ECO stage
 # with FINAL_SOURCE=5_3_eco. On run 12 the ECO stage stopped in its

@@ -15,12 +15,7 @@ source $rules_dir/padding.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Port buffers
-# scan_in[3] reaches its chain's first scan input straight from the pin on
-# run 12, which sign-off's port_buffers check reports
-set port_buffer_pins  {rst_core_n scan_mode scan_in[3]}
-set port_buffer_cell  sky130_fd_sc_hd__buf_4
-set port_buffer_inset 5.0
+source [file join [file dirname [info script]] ports.tcl]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -46,7 +41,7 @@ report_corner_slack $report_file
 # What each instance and net looked like, to find the nets to reroute
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
     set pins {}
@@ -72,21 +67,25 @@ global_route -start_incremental
 
 # insert_buffer legalises its buffer through the detailed placer, which
 # stops on a division by zero (signal 8, in pointOffMacro) until it has been
-# run once in the session. On the legal routed placement it moves nothing.
-detailed_placement
-
-# buffer_ports skips inputs under case analysis, and the reset port reaches
-# logic as well as its synchroniser, so both get a buffer at the pin
-foreach port $port_buffer_pins {
-    set bterm [$block findBTerm $port]
-    set pin   [$bterm getBBox]
-    insert_buffer \
-        -buffer_cell $port_buffer_cell \
-        -net         [[$bterm getNet] getName] \
-        -location    [list [expr {[$pin xCenter] / double($units) + $port_buffer_inset}] [expr {[$pin yCenter] / double($units)}]] \
-        -buffer_name [string map {[ _ ] {}} $port]_port_buffer \
-        -net_name    [string map {[ _ ] {}} $port]_buffered
+# run once in the session. It is run with every cell locked, since on the
+# routed placement it turned cells that optimize_mirroring had flipped back
+# (MY to R0, R180 to MX) and left their wires off their pins (run 13).
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Port buffers
+# The tree stage buffers every input. Databases routed before it did get
+# their buffers here, since buffer_ports skips inputs under case analysis.
+buffer_input_ports
 
 # Routed wires slow the clock roots and leave slews over the SDC's limit.
 # scan_mode is held at 0 by case analysis, which hides its wire from the
@@ -135,7 +134,7 @@ foreach net [$block getNets] {
         set inst [$iterm getInst]
         set cell [$inst getName]
         if {![dict exists $cells_before $cell] ||
-            [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            [dict get $cells_before $cell] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
             set dirty 1
         }
     }
@@ -155,6 +154,7 @@ global_route -end_incremental \
 global_connect
 
 # The repaired database, which eco_route.tcl routes
+check_input_port_buffers
 write_stage 5_3_eco_repair
 set report [open $report_file a]
 puts $report "repaired, cells [llength [$block getInsts]]"

@@ -31,12 +31,77 @@ foreach {layer adjustment} $layer_adjustments {
 # router's allow-congestion setting unless it is given again, and then
 # marks the repaired nets' guides congested, which stopped run 12's ECO
 # routing (DRT-0352).
+# The input ports' nets are dont_touch against repair_timing, which would
+# also stop the repair from giving them a diode (ODB-0373)
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
 global_connect
+
+# Pin access is worked out afresh once the diodes are in
+pin_access
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# On run 13 the router stopped ten minutes in on a pin without an access
+# point (DRT-1231), of a cell that the repair stage had resized and moved
+# to another row. The stage is then run again (flow/pnr.mk) with the pins
+# that the log names, and each such cell moves one site along its row
+# where the site is free, with its nets laid again.
+set blocked_file [file join $build_dir 5_3_eco_blocked.txt]
+if {[file exists $blocked_file]} {
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set stream [open $blocked_file r]
+    set pins [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+    set nudged {}
+    foreach pin $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL" || $inst in $nudged} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        foreach shift [list $step [expr {-$step}]] {
+            set free 1
+            set x0 [expr {[$box xMin] + $shift}]
+            set x1 [expr {[$box xMax] + $shift}]
+            foreach other [$block getInsts] {
+                set obox [$other getBBox]
+                if {$other ne $inst && [$obox xMin] < $x1 && [$obox xMax] > $x0 &&
+                    [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setLocation [expr {$x + $shift}] $y
+                lappend nudged $inst
+                utl::report "Cell [$inst getName] moved [expr {double($shift) / [$block getDbUnitsPerMicron]}] um for pin access."
+                break
+            }
+        }
+    }
+    foreach inst $nudged {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    pin_access
+}
 
 detailed_route \
     -droute_end_iter $eco_route_end_passes \
