@@ -173,3 +173,69 @@ written, are given in the following table.
        short leg at RTL freeze, the two LLR macros are stacked unrotated
        along the left edge.
      - Floorplan check in CI (orientation of every macro).
+
+4. Layout findings
+==================
+
+The faults found in the routed layouts of runs 12 and 13, each with its
+cause, are given in the following table. Runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - 14
+     - Each SRAM ring reached the grid only through the chip's met5, so each
+       supply was seven pieces in the block and the grid, IR-drop and LVS
+       checks of sign-off could not pass.
+     - serious
+     - The rings' met4 sides are open in the macros' layouts. Straps over
+       them are carried into the rows and joined to the rails by via
+       stacks, and the grid stage checks both supplies with the macros
+       connected.
+     - Sign-off ``grid`` on run 14's placed database; ``grid``, ``ir`` and
+       ``lvs`` on its routed final are still to be run.
+   * - 15
+     - Registers on port paths reached up to 1.5 ns from the registers'
+       mean clock arrival (run 13), against 0.5 ns, because the tree
+       balances each gated domain apart from the others.
+     - serious
+     - After the tree, each port register gets a delay cell on its clock
+       pin or moves to an earlier net of its own gated domain, until it is
+       within 0.1 ns of the mean at ss.
+     - ``make clock-report`` at the tree stage; sign-off ``clocks`` on
+       run 14.
+   * - 16
+     - Inputs lost their port buffers between placement and the final
+       (``out_ready``, ``rst_core_n``, ``scan_in[1]`` on run 13), and the
+       ECO stage buffered a fixed list of names.
+     - moderate
+     - Every input but the clocks is buffered after the tree and in the
+       ECO stage, and each stage checks that every input meets its loads
+       through one buffer.
+     - Tree and ECO stages (their own check stops the stage); sign-off
+       ``electrical`` on run 14.
+   * - 17
+     - The ECO stage's routing stopped on pins without an access point
+       (DRT-1231), because the detailed placer, run once to set itself up,
+       turned mirrored cells back and left their wires off their pins.
+     - serious
+     - That placer run now has every cell locked, orientation counts as a
+       change of a cell, and the routing is started again on the nets of
+       any pin still reported.
+     - ECO stage on run 13's routing.
+   * - 18
+     - About 12% of the clock trunk lay on met1 and met2 (87.8% on met3 and
+       met4 on run 13, against 90%): pin access near the tree buffers,
+       vertical runs over the bands, where met4 is closed, and runs where
+       the signals had taken met3 and met4 first.
+     - moderate
+     - Trunk nets get a routing rule with each layer's own width and
+       spacing, so the global router gives them met3 and met4 before the
+       signals. Runs over the bands are not yet kept off met2.
+     - ``make check-rules`` on run 14's final.

@@ -177,11 +177,27 @@ with placement estimates unless the row names global routes.
      - 0
      - 0 (router)
      - 152,637 instances
+   * - 14, clock tree
+     - tree and repair, placement estimates
+     - -0.041
+     - not read
+     - +0.183 (ss), +0.081 (tt), +0.029 (ff)
+     - not run
+     - not run
+     - 151,804 instances
+   * - 14, global routing
+     - global routing and hold repair, global-route parasitics
+     - -1.546
+     - not read
+     - +0.218 (ss), +0.095 (tt), +0.051 (ff)
+     - 0
+     - not run
+     - 151,957 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``, ``07_detailed_route.rst``,
 ``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
-``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``. Run 09 measured
+``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``. Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

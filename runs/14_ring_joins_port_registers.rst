@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. 14_ring_joins_port_registers.rst : ring joins, port registers, trunk rule
+.. ===========================================================================
+
+====================================================
+Run 14: SRAM Ring Joins, Port Registers, Trunk Rule
+====================================================
+
+Run 13's netlist is placed again with a new power grid, and the tree,
+global routing and ECO stages change. The flow is that of commit
+``2da01df`` (tree and global routing) and ``b7e082a`` (ECO stages), from
+a clean build folder.
+
+Changes
+=======
+
+Power grid (``flow/lib/pdn.tcl``):
+
+- Each SRAM ring has its vertical sides on met4, and the macros' layouts
+  hold no met4 beyond them up to the macro's edge, where the abstracts
+  show thin obstructions. A 1.74 um strap is laid over every side and
+  carried 20 um into the rows, and via stacks join it to the followpin
+  rails of its own net (3 to 14 stacks a ring). ``check_power_grid`` now
+  runs with the macros connected. The ring sides are no longer block pins,
+  and the IR-drop feed points are only the chip's met5 crossings of the
+  block's straps (224 for VDD, 233 for VSS).
+
+Tree stage (``flow/lib/cts.tcl``, ``flow/lib/ports.tcl``,
+``flow/lib/clock_slew.tcl``):
+
+- 600 um between tree buffers and repeaters on clock wires over 700 um
+  only (trial v4 of run 13).
+- Clock nets whose driver is already ``clkbuf_16`` and whose loads stay
+  over 220 ps at ss are split in two, with a copy of the driver for the
+  second half (128 copies in three rounds).
+- Each register on a port path is brought within 0.1 ns of the registers'
+  mean arrival at ss: a delay cell on its clock pin when early, a move to
+  an earlier net of its own gated domain when late.
+- Every input port but the clocks gets one buffer at the pin (28), set
+  dont_touch against ``repair_timing``'s unbuffer move.
+- The typical corner joins the repair.
+
+Global routing (``flow/lib/global_route.tcl``):
+
+- Trunk nets get a routing rule with each layer's own width and spacing,
+  so that the router assigns them layers before the signals (914 nets).
+- Hold is repaired again on the global routes' parasitics at ss, tt and
+  ff, with every other cell locked in legalization.
+
+Results
+=======
+
+The figures at each stage, with run 13's at the same stage, are given in
+the following table. Both are on the stage's own estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - Setup at ss after the tree's repair
+     - -0.408 ns
+     - -0.041 ns
+   * - Hold at ss / tt / ff after the tree's repair
+     - +0.031 ns at ff
+     - +0.183 / +0.081 / +0.029 ns
+   * - ``clk`` latency at ss, mean (range)
+     - 7.44 ns (5.57 to 9.11)
+     - 6.04 ns (5.00 to 7.54)
+   * - Port registers beyond 0.5 ns of the mean
+     - 51 of 60
+     - 0 of 60
+   * - Clock pins over 150 ps at tt
+     - 568 of 15,849
+     - 204 of 15,777
+   * - Delay buffers of the tree builder
+     - 335
+     - 237
+   * - Global routing overflow
+     - 0
+     - 0
+   * - Setup at ss, global routes
+     - -1.309 ns
+     - -1.546 ns
+   * - Hold at ss / tt / ff, global routes
+     - +0.048 / not read / -0.098 ns
+     - +0.218 / +0.095 / +0.051 ns
+   * - Trunk guides on met3 and met4
+     - 95.7%
+     - 95.9%
+
+The grid check of sign-off (``signoff run --only grid`` with the placed
+database as the layout) passed all 7 items: both supplies are one piece
+with the macros connected. Its IR-drop check needs routed nets and did not
+run on the placed database.
+
+The worst setup path on the global routes runs from
+``u_lane[7].read_other[7]`` to ``u_lane[7].spectrum_code[120]``, 12.5 ns
+of logic at ss through the butterfly and the quantizer:
+
+.. code-block:: text
+
+   Startpoint: u_lane[7].read_other[7]_reg
+   Endpoint: u_lane[7].spectrum_code[120]_reg
+        6.31    6.31   clock network delay (propagated)
+        1.07    9.17 ^ _092338_/Y (sky130_fd_sc_hd__nor3b_4)
+        0.37   18.85 v place45658/X (sky130_fd_sc_hd__buf_12)
+                -1.55   slack (VIOLATED)
+
+The worst hold endpoints at ff on the global routes are scan inputs
+(``u_feed.lane_llr[119]_reg/SCD``, ``u_lane[11].work_value[1][30]_reg/SCD``)
+and ``u_input.u_writer.mapping[11]_reg/D``, each at +0.05 ns.
+
+Open
+====
+
+- Setup after the tree is -0.041 ns, short of the +0.5 ns that would
+  leave room for what routing loses, so the lane paths need a change in
+  the RTL. The butterfly's operand select, add and compare close a loop
+  through ``work_value`` in one cycle, so a stage there adds cycles to
+  every step of the row schedule; it was not attempted in this run.
+- The trunk guides' share on met3 and met4 did not rise with the rule on
+  this tree (95.9%, against 97.5% on run 13's tree): the longer trunk runs
+  of the 600 um tree cross the met4 bands on met2.
+- Detailed routing, the ECO stages and sign-off of this run had not been
+  run when this record was written.
