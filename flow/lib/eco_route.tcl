@@ -52,7 +52,8 @@ pin_access
 # point (DRT-1231), of a cell that the repair stage had resized and moved
 # to another row. The stage is then run again (flow/pnr.mk) with the pins
 # that the log names, and each such cell moves one site along its row
-# where the site is free, with its nets laid again.
+# where the site is free, or is mirrored in place, with its nets laid
+# again.
 set blocked_file [file join $build_dir 5_3_eco_blocked.txt]
 if {[file exists $blocked_file]} {
     set site [[lindex [$block getRows] 0] getSite]
@@ -90,6 +91,15 @@ if {[file exists $blocked_file]} {
                 utl::report "Cell [$inst getName] moved [expr {double($shift) / [$block getDbUnitsPerMicron]}] um for pin access."
                 break
             }
+        }
+
+        # A cell with no free site beside it is mirrored in place instead
+        if {$inst ni $nudged} {
+            set mirror [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            $inst setLocationOrient $mirror
+            $inst setLocation $x $y
+            lappend nudged $inst
+            utl::report "Cell [$inst getName] mirrored to $mirror for pin access."
         }
     }
     foreach inst $nudged {
