@@ -147,8 +147,9 @@ The pins are placed by interface as listed in the following table.
 The grid uses met1 rails and vertical met4 straps of 1.6 um, alternating
 between VDD and VSS every 30 um, which are the block's supply pins. No strap
 lies in a band. The chip's met5 grid is assumed horizontal at a 180 um
-pitch, so it crosses every third strap of each supply, and those crossings
-are the feed points of the sign-off IR-drop run.
+pitch for each supply, so it crosses every strap of that supply once every
+180 um along its length, and those crossings are the feed points of the sign-off
+IR-drop run.
 
 Each SRAM's supply ring has its vertical sides on met4, vssd1 1.36 to 3.1 um
 and vccd1 4.76 to 6.5 um in from the left and right edges. A 1.74 um strap

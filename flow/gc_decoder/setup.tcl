@@ -96,7 +96,8 @@ set ground_net          VSS
 set rail_width          0.48
 
 # Straps alternate between the supplies every 30 um. The chip's met5 grid,
-# 180 um apart, crosses every third strap of each supply.
+# 180 um apart for each supply, crosses each strap of that supply every
+# 180 um of its length.
 set strap_layer         met4
 set strap_width         1.6
 set strap_pitch         60.0
