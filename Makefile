@@ -215,6 +215,7 @@ signoff: $(FINAL_GDS) views
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-rules       || failed="$$failed check-rules"; \
+	$(MAKE) --no-print-directory check-views       || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory check-ir          || failed="$$failed check-ir"; \
 	$(MAKE) --no-print-directory scan-final        || failed="$$failed scan-final"; \
 	$(MAKE) --no-print-directory xstate            || failed="$$failed xstate"; \

@@ -147,16 +147,70 @@ $(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/lib/fini
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's Liberty view is written in a session of its own
-VIEW_INPUTS = $(BUILD_DIR)/final/$(DESIGN).odb flow/lib/views.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)
+# Every view goes to one folder for the chip. Each corner's SPEF and
+# Liberty model are written in a session of their own, with only that
+# corner's cells loaded.
+VIEWS_DIR     ?= $(BUILD_DIR)/views
+SHIFT_SDC     ?= constraints/$(DESIGN)_shift.sdc
+VIEW_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_PART_ss_100C_1v60 = slow
+VIEW_PART_tt_025C_1v80 = typ
+VIEW_PART_ff_n40C_1v95 = fast
+VIEW_INPUTS    = $(BUILD_DIR)/final/$(DESIGN).odb flow/lib/views.tcl flow/lib/load.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(MACRO_LIBS) $(MACRO_LEFS)
+TIMING_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+ABSTRACT_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _pins.csv _scan.txt .v _power.v)
+export VIEWS_DIR SHIFT_SDC
 
-$(BUILD_DIR)/final/$(DESIGN)_ss_100C_1v60.lib $(BUILD_DIR)/final/$(DESIGN).lef &: $(VIEW_INPUTS)
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_slow.log flow/lib/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	VIEW_PART=$(VIEW_PART_$*) $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_$*.log flow/lib/views.tcl
 
-$(BUILD_DIR)/final/$(DESIGN)_ff_n40C_1v95.lib: $(VIEW_INPUTS)
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_fast.log flow/lib/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/$(DESIGN)_tt_025C_1v80.lib
 
-views: $(BUILD_DIR)/final/$(DESIGN)_ss_100C_1v60.lib $(BUILD_DIR)/final/$(DESIGN)_ff_n40C_1v95.lib $(BUILD_DIR)/final/$(DESIGN).lef
+$(ABSTRACT_VIEWS) &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
+	VIEW_PART=abstract $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_views_abstract.log flow/lib/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(TIMING_VIEWS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(ABSTRACT_VIEWS) $(VIEWS_DIR)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+.PHONY: check-views negative-views
+
+VIEW_REPORTS  ?= $(BUILD_DIR)/reports/views
+PORT_TIMING    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/port_timing_$(corner).tsv)
+VIEW_CHECK_ENV = VIEW_DB=$(BUILD_DIR)/final/$(DESIGN).odb VIEW_GDS=$(VIEWS_DIR)/$(DESIGN).gds
+
+# Port timing of the final block at each corner, on the corner's SPEF
+$(VIEW_REPORTS)/port_timing_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/view_port_timing.tcl
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	PORT_CORNER=$(VIEW_PART_$*) PORT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef PORT_TIMING=$@ \
+	    $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/port_timing_$*.log scripts/view_port_timing.tcl
+
+# The LEF against the GDS and database, each Liberty model against the
+# block's port timing at its corner. Every check runs, and the target fails
+# if any did.
+check-views: $(PORT_TIMING) $(ABSTRACT_VIEWS) $(VIEWS_DIR)/$(DESIGN).gds
+	@failed=""; \
+	$(VIEW_CHECK_ENV) VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_REPORT=$(VIEW_REPORTS)/check_lef.rpt \
+	    $(OPENROAD) -python -no_init -no_splash -exit scripts/check_lef_view.py || failed="$$failed lef"; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(PYTHON) scripts/check_liberty_view.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	        $(VIEW_REPORTS)/port_timing_$$corner.tsv $(VIEW_REPORTS)/check_liberty_$$corner.rpt || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: failed:$$failed"; exit 1; fi; \
+	echo "check-views: every view passed"
+
+# Both checks on broken copies of the views, where they must fail
+negative-views: $(PORT_TIMING) $(ABSTRACT_VIEWS) $(VIEWS_DIR)/$(DESIGN).gds
+	$(VIEW_CHECK_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_REPORTS=$(VIEW_REPORTS) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+	    tests/views/run.sh $(BUILD_DIR)/negative/views
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -135,6 +135,12 @@ Open:
   clean after 28 passes and 3 hours 17 minutes, mostly on met1 shorts.
 - Size: 80,726 cells against the planned 36,000 (lanes about 3,980 cells
   each, the BCH unit about 18,300).
+- Hand-off views (`make views`, checked by `make check-views` on run 13's
+  final). The Liberty models carry no on-chip variation derate, so against
+  sign-off's conditions they are optimistic by up to 0.64 ns at ss (0.35 at
+  tt, 0.23 at ff), and they state only the longest clock-to-output, up to
+  0.61 ns above the shortest at ss. The integration SDC covers `func` only,
+  and its port budgets name an internal reference pin.
 - Mutant survivors that no test can catch are argued in
   `runs/02_mutant_baseline.rst`.
 
@@ -164,7 +170,10 @@ kit under `$PDK_ROOT`.
 | `make place` | Outline, rules, floorplan, grid, scan, placement to `build/gc_decoder/3_place.odb` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make global-route`, `make route` | Clock trees and repair, global routing, detailed routing |
-| `make gds`, `make views` | Filler cells on the routed database (or `FINAL_SOURCE=5_3_eco`), final database, netlists, SPEF and the GDS, then Liberty views and the LEF abstract, in `build/gc_decoder/final/` |
+| `make gds` | Filler cells on the routed database (or `FINAL_SOURCE=5_3_eco`), final database, netlists, SPEF and the GDS, in `build/gc_decoder/final/` |
+| `make views` | Every hand-off view of the final database in `build/gc_decoder/views/` (listed below) |
+| `make check-views` | The LEF abstract against the GDS and the database, and each Liberty model against the block's port timing at its corner |
+| `make negative-views` | The view checks on a LEF with a pin moved, a LEF with the bands closed, a Liberty model with an arc changed and the slow model at the fast corner |
 | `make extract`, `make eco` | Extraction of the routed block; then port buffers, slew, setup and hold repair at ss, tt and ff (`5_3_eco_repair`), and antenna diodes with one rerouting (`5_3_eco`) |
 | `make clock-report` | Clock-pin slew at tt and port-register latency of a tree stage (`CLOCK_STAGE`, default `4_cts`), for trials; judges nothing |
 | `make check-ir` | Static drop of the grid fed at the chip's met5 crossings, after `signoff run`, until sign-off's own IR check runs on a routed final |
@@ -179,6 +188,21 @@ kit under `$PDK_ROOT`.
 | `python3 -m model.generate_cases` | Regenerates `tests/cases/` |
 | `tests/xstate/run.sh` | Four-state reset simulation in Icarus |
 | `tests/scan/run.sh` | Scan shift simulation through all nine chains |
+
+The hand-off views that `make views` writes are given in the following
+table. The timing views of each corner come from an OpenROAD session that
+loads only that corner's cells.
+
+| View | File in `build/gc_decoder/views/` | Generator |
+|---|---|---|
+| GDS | `gc_decoder.gds` | `flow/lib/stream.py` (KLayout), copied from the final stage |
+| LEF abstract | `gc_decoder.lef` | `flow/lib/views.tcl`, from the die polygon, pins and band blockages |
+| Liberty models | `gc_decoder_ss_100C_1v60.lib`, `_tt_025C_1v80.lib`, `_ff_n40C_1v95.lib` | `flow/lib/views.tcl` (`write_timing_model`) |
+| SPEF | `gc_decoder_ss_100C_1v60.spef`, `_tt_025C_1v80.spef`, `_ff_n40C_1v95.spef` | `flow/lib/views.tcl` (OpenRCX with the kit's max, nominal and min rules) |
+| Netlist | `gc_decoder.v`, and `gc_decoder_power.v` with supply pins | `flow/lib/views.tcl` (`write_verilog`) |
+| Integration SDC | `gc_decoder_func.sdc`, port budgets at tt | `flow/lib/views.tcl` (`write_sdc`) |
+| Scan description | `gc_decoder_scan.txt` | `flow/lib/views.tcl`, chains traced in the database |
+| Pin list | `gc_decoder_pins.csv` | `flow/lib/views.tcl` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
