@@ -124,5 +124,44 @@ Open
 - The trunk guides' share on met3 and met4 did not rise with the rule on
   this tree (95.9%, against 97.5% on run 13's tree): the longer trunk runs
   of the 600 um tree cross the met4 bands on met2.
-- Detailed routing, the ECO stages and sign-off of this run had not been
-  run when this record was written.
+- Detailed routing was started at 8 threads. Its first pass left 49,566
+  violations (run 12's first routing: 76,446); it had not finished when
+  this record was written, and the ECO stages and sign-off of this run
+  have not been run.
+
+ECO stages on run 13's routing
+==============================
+
+The ECO stages of this run's flow were run on run 13's routing. The repair
+stage gave -0.155 ns of setup and hold met at ss, tt and ff in its own
+report, as in run 13. Its routing stopped each time on pins without an
+access point (DRT-1231):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Attempt
+     - Flow
+     - Stopped on
+   * - 1
+     - as in run 13
+     - 25 pins in the first pass, cells turned back by the placer's set-up
+       run (for example ``clkbuf_leaf_109_clk_regs``, MY to R0)
+   * - 2, 3
+     - set-up run locked, pin access run again after the diodes
+     - ``_123483_/Y`` (resized and moved a row by the repair)
+   * - 4
+     - that cell moved one site
+     - ``fanout_scan_en_0_176/X``, ``clkbuf_3_0_0_clknet_gate_copy_115_1/X``
+       late in the first pass, cells that the repair did not change
+   * - 5
+     - those mirrored in place
+     - ``_117423_/Y`` passed; the first pass ended with 529,207 violations
+       and the second stopped on ``clkbuf_2_0__f__064202_/X`` and
+       ``_068740_/A``
+
+The repair rerouted 4,206 nets and the antenna repair added 2,493 diodes.
+A first pass with ten times the violations of a whole first routing shows
+that the incremental routing of this ECO does not converge as written. No
+ECO database was written.

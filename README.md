@@ -36,8 +36,9 @@ Run 14, recorded in
 made with the flow of commit `2da01df`, joins the SRAM rings to the grid
 inside the block and balances the port registers at the tree stage. It has
 been taken to global routing, and its stage figures are in the last column
-where a stage measures them. Its detailed routing was started but had not
-finished when this README was written.
+where a stage measures them. Its detailed routing was started: its first
+pass left 49,566 violations, and it had not finished when this README was
+written.
 
 The targets against the measured figures are given in the following table.
 
@@ -117,11 +118,15 @@ Open:
   row schedule. It has not been attempted.
 - The ECO stages on run 13's routing. The repair stage reaches -0.155 ns
   of setup and meets hold at all three corners in its own report. Its
-  routing stopped on pins without an access point (DRT-1231). Locking
-  the cells in the detailed placer's set-up run cut them from 25 to one;
-  the stage now moves each named cell one site and runs again
-  (`flow/pnr.mk`). No ECO database had been written when this README was
-  written, so no ECO final has been signed off.
+  routing stops on pins without an access point (DRT-1231). Locking the
+  cells in the detailed placer's set-up run cut them from 25 to one, and
+  the stage now moves or mirrors each cell that the log names and runs
+  again (`flow/pnr.mk`). On run 13 five attempts each found one or two new
+  pins; the fifth finished the first pass with 529,207 violations, against
+  49,566 for run 14's whole first routing, and stopped in the second. The
+  incremental routing of this ECO does not converge as written, and no
+  ECO final has been signed off. Routing every net again from the repaired
+  database's guides is the next attempt.
 - Hold, slew, capacitance and antennas on a routed final: run 13's final
   had no repair after routing.
 - Clock slew at tt: 204 clock pins over 150 ps on run 14's placement
