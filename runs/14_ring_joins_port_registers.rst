@@ -139,27 +139,28 @@ access point (DRT-1231):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 48 52
 
-   * - Attempt
-     - Flow
+   * - Flow of the routing run
      - Stopped on
-   * - 1
-     - as in run 13
-     - 25 pins in the first pass, cells turned back by the placer's set-up
-       run (for example ``clkbuf_leaf_109_clk_regs``, MY to R0)
-   * - 2, 3
-     - set-up run locked, pin access run again after the diodes
-     - ``_123483_/Y`` (resized and moved a row by the repair)
-   * - 4
-     - that cell moved one site
-     - ``fanout_scan_en_0_176/X``, ``clkbuf_3_0_0_clknet_gate_copy_115_1/X``
+   * - as in run 13
+     - 25 pins in the first pass, of cells turned back by the placer's
+       set-up run (for example ``clkbuf_leaf_109_clk_regs``, MY to R0)
+   * - set-up run locked; then also pin access run again after the diodes
+       (two runs)
+     - ``_123483_/Y``, of a cell that the repair resized and moved a row
+   * - that cell moved one site
+     - ``fanout_scan_en_0_176/X`` and ``clkbuf_3_0_0_clknet_gate_copy_115_1/X``
        late in the first pass, cells that the repair did not change
-   * - 5
-     - those mirrored in place
-     - ``_117423_/Y`` passed; the first pass ended with 529,207 violations
-       and the second stopped on ``clkbuf_2_0__f__064202_/X`` and
-       ``_068740_/A``
+   * - those two mirrored in place
+     - ``_117423_/Y`` late in the first pass
+   * - that cell moved one site
+     - the first pass ended with 529,207 violations; the second stopped on
+       ``clkbuf_2_0__f__064202_/X`` and ``_068740_/A``
+
+Two more runs were stopped by hand once they were known to meet a listed
+pin again. One run before these stopped on a dont_touch port net that the
+antenna repair wanted a diode on (ODB-0373), now lifted for that repair.
 
 The repair rerouted 4,206 nets and the antenna repair added 2,493 diodes.
 A first pass with ten times the violations of a whole first routing shows
