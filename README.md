@@ -121,8 +121,8 @@ Open:
   routing stops on pins without an access point (DRT-1231). Locking the
   cells in the detailed placer's set-up run cut them from 25 to one, and
   the stage now moves or mirrors each cell that the log names and runs
-  again (`flow/pnr.mk`). On run 13 each of six such runs found one or two
-  new pins; the last finished the first pass with 529,207 violations, against
+  again (`flow/pnr.mk`). On run 13 five routing runs after the lock each
+  stopped on one or two new pins; the last finished the first pass with 529,207 violations, against
   49,566 for run 14's whole first routing, and stopped in the second. The
   incremental routing of this ECO does not converge as written, and no
   ECO final has been signed off. Routing every net again from the repaired
