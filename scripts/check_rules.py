@@ -50,7 +50,24 @@ block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 
 failures = 0
-lines = [f"database {database}"]
+lines = [f"database {database}", "", "Generated rules and the kit figures they derive from"]
+
+# The generator's comment lines carry the kit figures behind each rule
+for name in ("bands", "clock", "padding"):
+    path = f"{rules_dir}/{name}.tcl"
+    notes = [line[1:].strip() for line in open(path) if line.startswith("#")]
+    if not notes:
+        sys.exit(f"check_rules: no derivation in {path}")
+    lines.append(f"rule  {name:9} " + "; ".join(notes))
+lines.append(f"rule  bands     layer {band_layer}, rectangles in block coordinates (um):")
+for rect in band_rects:
+    lines.append("      " + " ".join(f"{value:9.3f}" for value in rect))
+lines.append(f"rule  clock     trunk layers {' '.join(trunk_layers)}, at least {trunk_share_min:.0f}% of trunk length")
+lines.append(f"rule  padding   {len(flagged)} flagged masters, one free site on each side")
+lines.append("")
+lines.append("Measured on the final database")
+for line in lines:
+    print(line)
 
 
 def verdict(name, ok, detail):
