@@ -91,6 +91,14 @@ the following table. Both are on the stage's own estimates.
      - 95.7%
      - 95.9%
 
+The tree stage's picture, written by ``flow/lib/cts.tcl``, shows the cells
+still gathered in a cloud at the junction of the legs, with much of the
+core above the lanes and beside the LLR macros nearly empty. The placement
+was not changed in this run.
+
+.. image:: ../doc/figures/run14_tree_stage.png
+   :width: 100%
+
 The grid check of sign-off (``signoff run --only grid`` with the placed
 database as the layout) passed all 7 items: both supplies are one piece
 with the macros connected. Its IR-drop check needs routed nets and did not
