@@ -132,8 +132,8 @@ Open
 - The trunk guides' share on met3 and met4 did not rise with the rule on
   this tree (95.9%, against 97.5% on run 13's tree): the longer trunk runs
   of the 600 um tree cross the met4 bands on met2.
-- Detailed routing was started at 8 threads. Its first pass left 49,566
-  violations (run 12's first routing: 76,446); it had not finished when
+- Detailed routing was started at 8 threads. Its first pass left 75,326
+  violations (run 12's: 76,446) and its second 49,569; it had not finished when
   this record was written, and the ECO stages and sign-off of this run
   have not been run.
 
@@ -171,6 +171,6 @@ pin again. One run before these stopped on a dont_touch port net that the
 antenna repair wanted a diode on (ODB-0373), now lifted for that repair.
 
 The repair rerouted 4,206 nets and the antenna repair added 2,493 diodes.
-A first pass with ten times the violations of a whole first routing shows
+A first pass with seven times the violations of a whole first routing shows
 that the incremental routing of this ECO does not converge as written. No
 ECO database was written.

@@ -37,8 +37,8 @@ made with the flow of commit `2da01df`, joins the SRAM rings to the grid
 inside the block and balances the port registers at the tree stage. It has
 been taken to global routing, and its stage figures are in the last column
 where a stage measures them. Its detailed routing was started: its first
-pass left 49,566 violations, and it had not finished when this README was
-written.
+pass left 75,326 violations and its second 49,569, and it had not finished
+when this README was written.
 
 The targets against the measured figures are given in the following table.
 
@@ -122,8 +122,9 @@ Open:
   cells in the detailed placer's set-up run cut them from 25 to one, and
   the stage now moves or mirrors each cell that the log names and runs
   again (`flow/pnr.mk`). On run 13 five routing runs after the lock each
-  stopped on one or two new pins; the last finished the first pass with 529,207 violations, against
-  49,566 for run 14's whole first routing, and stopped in the second. The
+  stopped on one or two new pins; the last finished the first pass with
+  529,207 violations, against 75,326 for run 14's whole first routing, and
+  stopped in the second. The
   incremental routing of this ECO does not converge as written, and no
   ECO final has been signed off. Routing every net again from the repaired
   database's guides is the next attempt.
