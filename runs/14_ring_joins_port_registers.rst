@@ -132,10 +132,19 @@ Open
 - The trunk guides' share on met3 and met4 did not rise with the rule on
   this tree (95.9%, against 97.5% on run 13's tree): the longer trunk runs
   of the 600 um tree cross the met4 bands on met2.
-- Detailed routing was started at 8 threads. Its first pass left 75,326
-  violations (run 12's: 76,446) and its second 49,569; it had not finished when
-  this record was written, and the ECO stages and sign-off of this run
-  have not been run.
+- Detailed routing at 8 threads (niced, beside the ECO runs) stopped after
+  its 30 passes in 2 hours 33 minutes (run 13: clean after 28 passes in
+  3 hours 17 minutes). The passes left 75,326, 49,569, 46,491, 12,047 and
+  2,619 violations, then 765 down to 2 by the 17th pass; the last 2, met4
+  spacing on ``dec1_rdata[24]`` at (1886.2, 498.3) beside ``u_decision1``,
+  stayed through the last 14 passes. The final stage's own report on this
+  routing (its extraction, not sign-off's) gives setup -0.773 ns at ss and
+  hold +0.106 / -0.007 / -0.031 ns at ss / tt / ff. The final database and
+  GDS were written; sign-off, the ECO stages and the view checks were not
+  run on them before the session ended.
+
+.. image:: ../doc/figures/run14_final.png
+   :width: 100%
 
 ECO stages on run 13's routing
 ==============================

@@ -36,9 +36,11 @@ Run 14, recorded in
 made with the flow of commit `2da01df`, joins the SRAM rings to the grid
 inside the block and balances the port registers at the tree stage. It has
 been taken to global routing, and its stage figures are in the last column
-where a stage measures them. Its detailed routing was started: its first
-pass left 75,326 violations and its second 49,569, and it had not finished
-when this README was written.
+where a stage measures them. Its detailed routing ran its 30 passes in
+2 hours 33 minutes and left 2 met4 spacing violations on one net beside
+`u_decision1`; the final stage's own report gives setup -0.773 ns at ss and
+hold +0.106 / -0.007 / -0.031 ns at ss / tt / ff. Run 14's final has not
+been through sign-off.
 
 The targets against the measured figures are given in the following table.
 
