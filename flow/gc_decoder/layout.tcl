@@ -112,6 +112,41 @@ set eco_route_end_passes 40
 # reported.
 set antenna_rounds       0
 
+# The ECO stage's own routing. Run 13's ECO kept the wires of the nets that
+# it had not changed and rerouted 4,206 nets around them: the router then
+# stopped on pins without access points five times, and the last attempt
+# ended its first pass with 529,207 violations, against 75,326 for run 14's
+# whole first routing. With eco_reroute_all the ECO stage removes every
+# signal and clock wire, routes the repaired block globally as the global
+# route stage does, repairs antennas on those routes, and the detailed
+# router lays every net from the new guides.
+set eco_reroute_all      1
+
+# Antenna repair passes on the ECO stage's global routes. Each pass reroutes
+# the repaired nets globally; at the global route stage one pass over 2,008
+# diodes ran over 15 minutes, so the ECO stage runs two.
+set eco_antenna_passes   2
+
+# ----------------------------------------------------------------------------
+# Useful skew (ECO stage)
+# ----------------------------------------------------------------------------
+
+# A register whose data pins are under the target at ss gets a delay cell
+# on its clock pin, if every path that it launches keeps the margin after
+# the shift (flow/lib/useful_skew.tcl). The delays are each cell's at ss
+# driving one register, as under Port registers.
+set useful_skew                  1
+set useful_skew_target_ns        0.10
+set useful_skew_launch_margin_ns 0.20
+set useful_skew_passes           2
+set useful_skew_register_masters sky130_fd_sc_hd__*df*
+set useful_skew_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.77
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.44
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.31
+    sky130_fd_sc_hd__clkbuf_1        0.13
+}
+
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -63,7 +64,9 @@ set_routing_layers \
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+if {!$eco_reroute_all} {
+    global_route -start_incremental
+}
 
 # insert_buffer legalises its buffer through the detailed placer, which
 # stops on a division by zero (signal 8, in pointOffMacro) until it has been
@@ -96,6 +99,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] clock_slew.tcl]
 upsize_slow_clock_drivers
+if {$useful_skew} {
+    apply_useful_skew
+    set report [open $report_file a]
+    puts $report "useful skew, cells [llength [$block getInsts]]"
+    close $report
+    report_corner_slack $report_file
+}
 repair_timing -setup \
     -setup_margin $setup_margin \
     -repair_tns 100 \
@@ -122,14 +132,15 @@ foreach inst $locked {
 check_placement -verbose
 
 # The wires of every net whose pins changed, moved or were resized are
-# removed, so that the routers lay them again
+# removed, so that the routers lay them again; with eco_reroute_all every
+# signal and clock wire goes
 set changed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
     set name  [$net getName]
-    set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    set dirty [expr {$eco_reroute_all || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set cell [$inst getName]
@@ -148,10 +159,34 @@ foreach net [$block getNets] {
 }
 utl::report "ECO nets to reroute: $changed"
 
-global_route -end_incremental \
-    -congestion_report_file $report_dir/5_3_congestion.rpt \
-    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
-global_connect
+if {$eco_reroute_all} {
+    # The whole block is routed globally again, as the global route stage
+    # does, and antennas are repaired on those routes, so that the detailed
+    # router lays the diodes' nets with the rest
+    global_route \
+        -congestion_iterations $congestion_passes \
+        -congestion_report_file $report_dir/5_3_congestion.rpt \
+        {*}[expr {$allow_congestion ? "-allow_congestion" : ""}] \
+        -verbose
+    global_connect
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+    set diodes_before [llength [$block getInsts]]
+    repair_antennas $diode_cell \
+        -iterations $eco_antenna_passes \
+        -ratio_margin $antenna_margin
+    global_connect
+    check_placement -verbose
+    utl::report "Antenna repair on the global routes: [expr {[llength [$block getInsts]] - $diodes_before}] diodes"
+} else {
+    global_route -end_incremental \
+        -congestion_report_file $report_dir/5_3_congestion.rpt \
+        {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+    global_connect
+}
 
 # The repaired database, which eco_route.tcl routes
 check_input_port_buffers

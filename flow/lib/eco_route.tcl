@@ -33,13 +33,17 @@ foreach {layer adjustment} $layer_adjustments {
 # routing (DRT-0352).
 # The input ports' nets are dont_touch against repair_timing, which would
 # also stop the repair from giving them a diode (ODB-0373)
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
+# With eco_reroute_all the repair stage has already repaired antennas on
+# its global routes, and there are no detailed wires to judge here.
+if {!$eco_reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
     }
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+    global_connect
 }
-repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
-global_connect
 
 # Pin access is worked out afresh once the diodes are in
 pin_access

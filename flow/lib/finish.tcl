@@ -18,6 +18,28 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# A Verilog module may not give a net and a cell one name. insert_buffer
+# gives both the same number, so that run 14's port_register_delay cells
+# and their output nets shared names and Yosys stopped on the netlist. Such
+# a net is renamed, with the cell's name kept.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new ${name}_net
+        for {set index 1} {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {incr index} {
+            set new ${name}_net$index
+        }
+        $net rename $new
+        incr renamed
+    }
+}
+utl::report "Nets renamed apart from cells: $renamed"
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 

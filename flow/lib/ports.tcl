@@ -204,7 +204,7 @@ proc add_clock_delay {iterm cell} {
         -load_pins   [list [timing_pin $iterm]] \
         -location    [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name port_register_delay \
-        -net_name    port_register_delay
+        -net_name    port_register_delay_net
     [$iterm getNet] setSigType CLOCK
 }
 
