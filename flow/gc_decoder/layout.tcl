@@ -60,6 +60,12 @@ set setup_margin        0.02
 set hold_margin         0.05
 set repair_passes       8
 
+# The ECO stage repairs on the routed block's own extraction. Sign-off read
+# run 14's final 0.19 ns worse at ss than the flow's extraction did on the
+# same worst path (-0.963 against -0.773 ns), most of it in the clock
+# paths' wire delays, so the ECO stage repairs setup to this margin.
+set eco_setup_margin    0.25
+
 # repair_design on global-route parasitics had not finished its first pass
 # of 110,478 nets after 12 minutes, so the last repair is the tree stage's.
 set repair_after_global_route 0
@@ -136,7 +142,7 @@ set eco_antenna_passes   2
 # the shift (flow/lib/useful_skew.tcl). The delays are each cell's at ss
 # driving one register, as under Port registers.
 set useful_skew                  1
-set useful_skew_target_ns        0.10
+set useful_skew_target_ns        0.30
 set useful_skew_launch_margin_ns 0.20
 set useful_skew_passes           2
 set useful_skew_register_masters sky130_fd_sc_hd__*df*

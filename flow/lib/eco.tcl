@@ -17,6 +17,14 @@ set units [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
+source [file join [file dirname [info script]] supply_vias.tcl]
+
+# Grids built before pdn.tcl left out ring strap via stacks beside the
+# grid's own have them removed here (see supply_vias.tcl)
+foreach supply [list $power_net $ground_net] {
+    set removed [remove_crowded_ring_vias [$block findNet $supply] $strap_layer]
+    utl::report "Ring strap via stacks removed beside the grid's own on $supply: $removed"
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -107,7 +115,7 @@ if {$useful_skew} {
     report_corner_slack $report_file
 }
 repair_timing -setup \
-    -setup_margin $setup_margin \
+    -setup_margin $eco_setup_margin \
     -repair_tns 100 \
     -max_passes $repair_passes
 repair_timing -hold \

@@ -169,8 +169,10 @@ proc rails_across {net x0 y0 x1 y1} {
     return [lsort -integer -unique $crossings]
 }
 
+source [file join [file dirname [info script]] supply_vias.tcl]
 set strap_layer_object [$tech findLayer $strap_layer]
 set joins [dict create]
+set crowded_stacks 0
 foreach inst $macros {
     set master [$inst getMaster]
     set box    [$inst getBBox]
@@ -230,6 +232,10 @@ foreach inst $macros {
                 odb::dbSBox_create $swire $strap_layer_object $x0 $y0 $x1 $y1 STRIPE
                 set xc [expr {($x0 + $x1) / 2}]
                 foreach y $rails {
+                    if {[via_stack_crowded $net $xc $y $swire]} {
+                        incr crowded_stacks
+                        continue
+                    }
                     foreach via $stack {
                         odb::dbSBox_create $swire $via $xc $y STRIPE
                     }
@@ -239,6 +245,8 @@ foreach inst $macros {
         }
     }
 }
+
+utl::report "Ring strap via stacks left out beside the grid's own: $crowded_stacks"
 
 # Every ring of every macro must reach the rows
 foreach inst $macros {
