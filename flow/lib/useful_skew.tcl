@@ -46,9 +46,12 @@ proc is_register_clock_pin {iterm} {
     return [dict get $::useful_skew_clock_pins $key]
 }
 
-# Worst setup slack over a list of instance pins, in seconds
+# Worst setup slack over a list of instance pins, in ns, the unit in which
+# OpenSTA's pin properties are given. Run 14's first ECO compared these with
+# times in seconds, so that every register under 0 ns took the longest
+# delay cell whatever its room.
 proc worst_pin_slack {iterms} {
-    set worst 1.0
+    set worst 1.0e3
     foreach iterm $iterms {
         set slack [get_property [timing_pin $iterm] slack_max]
         if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
@@ -58,12 +61,11 @@ proc worst_pin_slack {iterms} {
     return $worst
 }
 
-# The longest delay cell no longer than the room given, or none
+# The longest delay cell no longer than the room given in ns, or none
 proc skew_cell_for {room} {
     set chosen {}
     set best 0.0
     foreach {cell delay} $::useful_skew_cells {
-        set delay [expr {$delay * 1e-9}]
         if {$delay <= $room && $delay > $best} {
             set chosen $cell
             set best $delay
@@ -86,8 +88,8 @@ proc add_skew_delay {iterm cell} {
 
 proc apply_useful_skew {} {
     set ::useful_skew_clock_pins [dict create]
-    set target [expr {$::useful_skew_target_ns * 1e-9}]
-    set margin [expr {$::useful_skew_launch_margin_ns * 1e-9}]
+    set target $::useful_skew_target_ns
+    set margin $::useful_skew_launch_margin_ns
     set port_pins [port_register_pins]
     set total 0
     for {set pass 1} {$pass <= $::useful_skew_passes} {incr pass} {
