@@ -140,7 +140,10 @@ include flow/pnr.mk
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-.PHONY: clock-report check-rules check-ir negative negative-final record scan-final xstate sram-margin-final power-sources signoff
+# make check-ir, the project's own drop of the cell grid while sign-off's IR
+# check could not run on a supply in seven pieces, is retired: sign-off's
+# ir check ran on run 14's routed final, with the chip's feed points.
+.PHONY: clock-report check-rules negative negative-final record scan-final xstate sram-margin-final power-sources signoff
 
 FINAL_ODB   := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS   := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -150,16 +153,6 @@ OR_PYTHON    = openroad -python -no_init -no_splash -exit
 check-rules: $(FINAL_ODB)
 	RULES_DB=$(FINAL_ODB) RULES_REPORT=$(BUILD_DIR)/reports/check_rules.rpt \
 	    $(OR_PYTHON) scripts/check_rules.py
-
-# Static drop of the standard-cell grid, which the IR check of signoff
-# cannot judge while the chip's met5 joins the SRAM rings. It reads the
-# workload's activity from the sign-off run, so it runs after that.
-check-ir: $(FINAL_ODB)
-	IR_DB=$(FINAL_ODB) IR_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef \
-	    IR_ACTIVITY=build/signoff/$(DESIGN)/activity/activity.tcl \
-	    IR_SOURCES=signoff/$(DESIGN).power.toml \
-	    IR_REPORT=$(BUILD_DIR)/reports/check_ir.rpt \
-	    openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_ir.tcl
 
 scan-final: $(FINAL_ODB)
 	tests/scan/run.sh $(FINAL_ODB) $(BUILD_DIR)/scan_final
@@ -180,7 +173,6 @@ negative: $(PLACED_ODB)
 
 # The checks that need the routed block, on broken copies of their inputs
 negative-final: $(FINAL_ODB)
-	tests/ir/run.sh $(FINAL_ODB) build/negative/ir
 	RULES_DB=$(FINAL_ODB) RULES_WORK=build/negative/rules openroad -threads 1 -python -no_init -no_splash -exit tests/rules/bad_copies.py
 
 # A reading of a clock tree at its stage, for trials (judges nothing). The
@@ -216,7 +208,6 @@ signoff: $(FINAL_GDS) views
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-rules       || failed="$$failed check-rules"; \
 	$(MAKE) --no-print-directory check-views       || failed="$$failed check-views"; \
-	$(MAKE) --no-print-directory check-ir          || failed="$$failed check-ir"; \
 	$(MAKE) --no-print-directory scan-final        || failed="$$failed scan-final"; \
 	$(MAKE) --no-print-directory xstate            || failed="$$failed xstate"; \
 	$(MAKE) --no-print-directory sram-margin-final || failed="$$failed sram-margin-final"; \

@@ -239,3 +239,49 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        spacing, so the global router gives them met3 and met4 before the
        signals. Runs over the bands are not yet kept off met2.
      - ``make check-rules`` on run 14's final.
+   * - 19
+     - Yosys refused run 14's final netlist: ``insert_buffer`` had given 54
+       port-register delay cells and their output nets the same names, so
+       sign-off's ``rtl``, ``structure``, ``crossings`` and ``equiv``
+       could not run.
+     - serious
+     - The delay cells' nets get names of their own, and the final stage
+       renames any net that shares a cell's name.
+     - Sign-off of run 14's final on a copy renamed by the same loop:
+       those four checks pass.
+   * - 20
+     - Where a ring side lay within a via stack's width of a block strap
+       of the same net, the strap over the ring side got via stacks of its
+       own 0.91 um beside the grid's; the kit's deck reads the overlapping
+       cuts as one cut too long or too close (119 shapes on VDD beside
+       ``u_llr1``).
+     - serious
+     - The power grid stage leaves such stacks out (the strap keeps its
+       met4 overlap with the block strap), and the ECO stage removes them
+       from databases built before.
+     - Sign-off ``drc`` on run 14's final found them; the ECO stage
+       removed the 7 stacks; not yet through sign-off.
+   * - 21
+     - Sign-off reads setup 0.19 ns worse at ss than the flow's extraction
+       on the same path (run 14), mostly in clock wire delays, so a flow
+       that repairs to a small margin still misses at sign-off.
+     - serious
+     - The ECO stage repairs setup to 0.25 ns on the flow's extraction.
+     - Sign-off of run 14's final against its final stage's report.
+   * - 22
+     - Run 14's worst setup path lost 1.0 ns to skew between two registers
+       of one lane, since the tree balances gated and free branches only
+       coarsely.
+     - serious
+     - The ECO stage gives a register that misses setup a delay cell on
+       its clock pin where the paths it launches keep 0.2 ns (875 cells on
+       run 14). Its first version compared slacks in ns with delays in
+       seconds and gave every failing register the longest delay cell.
+     - ECO repair stage on run 14's routing; its routing and sign-off are
+       still to run.
+   * - 23
+     - Sign-off's IR check reads 4.07% on VDD (limit 3%) inside
+       ``u_spectrum0.u_sram`` on run 14's final, against 1.39% on VSS.
+     - serious
+     - Open; the cause is being traced (ring joins of that macro).
+     - Sign-off ``ir`` on run 14's final.

@@ -25,8 +25,8 @@ rests on its typical-only view and is an estimate.
 
 Positions and one set of clock latencies were read from run 13's final
 database in read-only OpenROAD sessions. The other latencies and the power
-come from sign-off's outputs on that database, and the drop from ``make
-check-ir``. Coordinates are in um,
+come from sign-off's outputs on that database. The drop comes from
+sign-off's own IR check on run 14's final (section 4.4). Coordinates are in um,
 in the block's own frame, with the origin at the lower-left corner of the
 die.
 
@@ -273,30 +273,29 @@ Clock power (``make gating-report``)                         33.71
 
 No power figure was computed at ss or ff. The SRAM figure rests on the
 macros' typical views. The specification's drop limit takes each SRAM at
-6 mW, added to its own figure, which gives 115.95 mW in ``make check-ir``
-(79.95 mW with the final's own extraction, plus 36.00 mW).
+6 mW, added to its own figure. Sign-off's power figure on run 14's final,
+which its IR check uses, is 115.0 mW.
 
 4.4 Static IR drop
 ------------------
 
 The limit is 3% of 1.80 V on each rail, with each SRAM taken at 6 mW.
-Sign-off's own IR check stopped on run 13, because each supply was seven
-pieces.
-``make check-ir``, with the activity of run 13's sign-off, measured the
-drop of the standard-cell grid alone, fed at the met5 crossings of the
-straps, as given in the following table.
+Sign-off's IR check ran on run 14's final, whose SRAM rings are joined to
+the grid inside the block, fed at the chip's met5 crossings of the block's
+straps (224 VDD and 233 VSS points, ``signoff/gc_decoder.power.toml``):
 
-====  ===========  =============  ========================  ============
-Net   Feed points  Grid current   Worst drop                Average drop
-====  ===========  =============  ========================  ============
-VDD   224          31.17 mA       2.83 mV (0.16%)           0.18 mV
-VSS   233          31.17 mA       1.80 mV (0.10%)           0.14 mV
-====  ===========  =============  ========================  ============
+====  ==================  ==========================================
+Net   Worst drop          Where
+====  ==================  ==========================================
+VDD   73.3 mV (4.07%)     ``u_spectrum0.u_sram``, at (351.67, 219.15)
+VSS   25.1 mV (1.39%)     ``u_llr0.u_sram``, at (437.01, 1,737.33)
+====  ==================  ==========================================
 
-The worst VDD pin is ``FILLER_175_3959/VPWR`` at (1,831.5, 486.9) um, in
-the channel between the decision macros. The worst VSS pin is
-``clkbuf_4_5_0_store_clk/VGND`` at (2,542.9, 429.8) um, under the first
-band, where the grid has no straps.
+VDD is over the limit, inside the SRAM at the block's lower-left corner,
+and is open (README). On run 13, whose supplies were seven pieces each,
+sign-off's check could not run, and the project's own check of the cell
+grid alone (since retired) measured 2.83 mV on VDD and 1.80 mV on VSS, so
+nearly all of the drop lies in the SRAMs' feed.
 
 The figure leaves out the following, so it is not the block's drop:
 

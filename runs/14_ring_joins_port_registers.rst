@@ -183,3 +183,107 @@ The repair rerouted 4,206 nets and the antenna repair added 2,493 diodes.
 A first pass with seven times the violations of a whole first routing shows
 that the incremental routing of this ECO does not converge as written. No
 ECO database was written.
+
+Sign-off of the final
+=====================
+
+``signoff run`` (signoff 1.6d, 6 cores, 72 minutes) ran on run 14's final
+with a scratch copy of ``signoff/gc_decoder.toml`` that names run 14's
+database and GDS. Its first attempt stopped in ``rtl``, ``structure``,
+``crossings`` and ``equiv``: Yosys refused the netlist, since
+``insert_buffer`` had given 54 ``port_register_delay`` cells and their
+output nets the same names. The nets were renamed apart from the cells in
+a copy of the final database, by the loop that ``flow/lib/finish.tcl`` now
+runs on every final, and the run was made again on that copy with the
+same GDS. Its verdict is SIGNOFF FAIL, 22 checks passed; the figures are in
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result on run 14's final
+   * - grid, lvs
+     - pass: VDD and VSS are each one piece with the six SRAM rings, and
+       every net matches (run 13: seven pieces a supply)
+   * - clocks
+     - port skew passes (0.246 ns at ss, run 13: 1.531 ns); clock slew
+       327 ps at tt on 49 of 12,390 pins (run 13: 355 ps on 33); latency
+       6.09 ns at ss
+   * - slack
+     - setup -0.963 ns at ss, 624 endpoints, 145.8 ns in all; hold +0.069
+       / +0.040 / -0.032 ns at ss / tt / ff, the last on one endpoint
+   * - ir
+     - VDD 4.07% (73.3 mV) at the middle of ``u_spectrum0.u_sram``,
+       against 3%; VSS passes
+   * - drc
+     - 120 shapes: 119 where a ring strap's via stacks stood 0.91 um
+       beside the grid's own on VDD at x 1495 um (via.1a_b, via.2,
+       via2.1a_b, via2.2, via3.1_b, via3.2), and the router's met4 spacing
+       spot on ``dec1_rdata[24]`` (m4.2)
+   * - routing
+     - the router's 2 met4 spacing violations
+   * - antenna
+     - 573 nets (run 13: 600); no antenna repair ran on this routing
+   * - electrical
+     - 2,618 pins over 0.5 ns of slew at ss, worst 2.498 ns behind
+       ``scan_mode_port_buffer68615``, whose net the tree stage's repair
+       did not see under ``scan_mode``'s case analysis; capacitance passes
+       (run 13: 1 pin)
+   * - design, size, structure, bench, placement, equiv, crossings,
+       coverage, parasitics, macros, corners, power, exceptions,
+       constrained, sdc, gatesim, mutants, rtl, goals
+     - pass
+
+Sign-off read setup 0.19 ns worse than the flow's extraction on the same
+worst path (-0.963 against -0.773 ns); most of it lies in the clock paths'
+wire delays. The path launches at 6.59 ns and captures at 5.57 ns, so
+1.0 ns of it is skew between two registers of one lane:
+
+.. code-block:: text
+
+   Startpoint: u_lane[2].llr_store[2][3]_reg
+   Endpoint: u_lane[2].best_value[6]_reg
+      5.6879 ^ clkgate_copy_92_1/GCLK (sky130_fd_sc_hd__sdlclkp_4)   slew 0.7977
+      6.5924 ^ u_lane[2].llr_store[2][3]_reg/CLK (sky130_fd_sc_hd__sdfxtp_1)
+     17.9859 v u_lane[2].best_value[6]_reg/D (sky130_fd_sc_hd__sedfxtp_1)
+     18.0709 ^ u_lane[2].best_value[6]_reg/CLK   (12.5 ns later edge)
+     -0.96283   slack (VIOLATED)
+
+The worst hold path at ff is a scan input:
+
+.. code-block:: text
+
+   Startpoint: scan_in[8] (input port clocked by ch_clk)
+   Endpoint: u_input.u_fifo.storage[1][8]_reg
+      0.9940   data arrival time at SCD
+     -0.0641   library hold time (required 1.0263)
+     -0.0324   slack (VIOLATED)
+
+ECO on run 14's routing
+=======================
+
+The ECO stages were rewritten after this sign-off (flow of commit
+``beba3ef`` and later; ``flow/lib/useful_skew.tcl``, ``eco_reroute_all``
+in ``flow/gc_decoder/layout.tcl``) and started on run 14's routing in a
+build folder of their own:
+
+- A register whose data pins are under the target at ss gets a delay cell
+  on its own clock pin, where the paths that it launches keep 0.2 ns.
+- Setup is repaired to 0.25 ns, for the 0.19 ns by which sign-off reads
+  worse than the flow's extraction.
+- Every signal and clock wire is removed, the block is routed globally
+  again, antennas are repaired on those routes, and the detailed router
+  lays every net, since run 13's incremental ECO routing did not converge.
+- The seven crowded ring strap via stacks are removed.
+
+The first two starts compared ns slacks with delays in seconds, so every
+register under 0 ns took the longest delay cell (0.77 ns): 427 cells in two
+passes gave setup -0.163 ns and hold -0.472 / -0.362 / -0.279 ns at ss / tt
+/ ff before repair, on the flow's extraction. The first of them ran from 10:56
+to 14:43 before it was stopped for the margin change. Its output showed
+the whole block's global routing in its overflow passes at 11:10; its
+log was removed at the restart, so where the remaining time went (global
+routing or the antenna repair on its routes) is not known. The fixed stage was started again; what it reached by the
+end of this session is in the README.

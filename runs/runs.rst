@@ -193,6 +193,14 @@ with placement estimates unless the row names global routes.
      - 0
      - not run
      - 151,957 instances
+   * - 14, final, sign-off
+     - detailed routing (30 passes, 2 left) to the final; ``signoff run``
+     - -0.963
+     - -145.8
+     - +0.069 (ss), +0.040 (tt), -0.032 (ff)
+     - 0
+     - 2 (router), 120 (kit deck), 573 antenna nets
+     - 109,867 placed cells, 114.99 mW
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,

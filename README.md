@@ -10,7 +10,7 @@ an L-shaped outline with six SRAM macros, under the chip's manufacturability
 rules (met4 bands reserved for the chip, padding of scan and wide cells,
 clock trunks on met3 and met4).
 
-![Final layout, run 13 (routing taken straight to the final), written by the final stage](doc/figures/final_layout.png)
+![Final layout, run 14 (routing taken straight to the final), written by the final stage](doc/figures/run14_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
@@ -21,59 +21,58 @@ interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
 ## Status
 
 The design is **not signed off**. The sign-off figures below come from
-run 13, recorded in [runs/13_clock_gates_eco.rst](runs/13_clock_gates_eco.rst),
-made with the flow of commit `adf80ff` from a clean build folder, with
-run 12's in parentheses where they differ. Run 13's routing went straight
-to the final database (`FINAL_SOURCE=5_2_route`, the default), so no ECO
-repair and no antenna round is in these figures. `signoff run
-signoff/gc_decoder.toml` ran on its GDS in both modes at all corners, except
-that its KLayout DRC had not finished when these figures were taken, so no
-report was written and `runs/signoff.csv` still holds run 12's figures.
-Every figure through an SRAM rests on its typical-only view.
+run 14, recorded in
+[runs/14_ring_joins_port_registers.rst](runs/14_ring_joins_port_registers.rst):
+the flow of commits `2da01df` (tree and global routing) and `b7e082a`,
+from a clean build folder, with its detailed routing taken straight to the
+final (`FINAL_SOURCE=5_2_route`, the default), so no ECO repair and no
+antenna repair is in them. `signoff run` ran on its GDS in both modes at
+all corners (SIGNOFF FAIL, 22 checks pass), on a copy of the final database
+whose nets were renamed apart from cells by the loop that
+`flow/lib/finish.tcl` now runs, since Yosys refused the netlist as written.
+Run 13's figures are in parentheses where they differ. Every figure
+through an SRAM rests on its typical-only view.
 
-Run 14, recorded in
-[runs/14_ring_joins_port_registers.rst](runs/14_ring_joins_port_registers.rst),
-made with the flow of commit `2da01df`, joins the SRAM rings to the grid
-inside the block and balances the port registers at the tree stage. It has
-been taken to global routing, and its stage figures are in the last column
-where a stage measures them. Its detailed routing ran its 30 passes in
-2 hours 33 minutes and left 2 met4 spacing violations on one net beside
-`u_decision1`; the final stage's own report gives setup -0.773 ns at ss and
-hold +0.106 / -0.007 / -0.031 ns at ss / tt / ff. Run 14's final has not
-been through sign-off.
+The ECO stages were rewritten in this session (useful skew, repair to a
+0.25 ns margin, every wire routed again from new global routes with
+antennas repaired on them; commit `beba3ef` and later). They were started
+on run 14's routing and have not written a routed database, so no ECO
+figure is signed off.
 
 The targets against the measured figures are given in the following table.
 
-| Target | Limit | Measured, run 13 final | Run 14, tree and global routing |
-|---|---|---|---|
-| Setup, ss_100C_1v60 | WNS >= 0 | -0.750 ns, 816 of 28,282 endpoints (run 12: -0.909 ns) | -0.041 ns after the tree, -1.546 ns on global routes |
-| Hold, ss / tt / ff | WNS >= 0 | -0.154 / -0.116 / -0.051 ns (run 12: -0.264 / -0.295 / -0.156) | +0.218 / +0.095 / +0.051 ns on global routes |
-| Port register skew, `clk` | <= 0.5 ns | 1.531 ns, 49 of 58 port registers (run 12: 0.636 ns) | 0 of 60 beyond 0.5 ns, worst 0.24 ns, at the tree |
-| Clock slew at tt | <= 150 ps | 355 ps on 33 pins (run 12: 722 ps on 164) | 204 pins over on placement estimates (run 13: 568) |
-| Slew and capacitance | Liberty and SDC | 2,912 slew pins and 1 capacitance pin over at ss | |
-| Port buffers | every input | `out_ready`, `rst_core_n` and `scan_in[1]` unbuffered | all 28 inputs buffered at the tree stage |
-| Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,166 (sustained workload, 11 codewords back to back) | |
-| Lone codeword latency | <= 1,929 cycles | 1,614 | |
-| Coverage | 90% lines and branches | 100% lines, 99.84% branches | |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% | |
-| Equivalence, RTL match, gate-level bench | pass | pass (run 13) | |
-| Routing and DRC | 0 violations | router's checker 0; the kit's KLayout deck had not finished (run 12: 0) | |
-| Antennas | 0 | 600 nets (no repair round in this final) | |
-| LVS | pass | signals and ports match; each supply is 7 pieces | rings joined inside the block |
-| Power grid in one piece | pass | 7 pieces a supply | signoff `grid` passes on the placed database |
-| Static IR drop | <= 3% | signoff stops on the pieces; `make check-ir` 0.16% VDD, 0.10% VSS | needs a routed final |
-| Power at the workload | | 80.18 mW at tt, the sum of sign-off's power table (run 12: 112.96 mW) | |
-| Die area (bounding box) | goal at freeze | 6,377,236 um2 | same outline |
-| Scan shift, 9 chains | pass | pass, 1,653 cycles (`make scan-final`) | |
-| Scan share | full scan | 12,366 of 12,390 flops on chains, 24 synchronizer flops off (`make scan-report`) | |
-| Clock gating | | 92.1% of registers behind a gate; clock power at tt 33.71 mW, 109.05 mW with every enable on (`make gating-report`) | |
-| Four-state reset check | pass | pass, and fails on three broken copies (`make negative-xstate`) | |
-| SRAM capture margin | >= 0 | pass, worst hold 0.487 ns, worst setup 0.796 ns (`make sram-margin-final`) | |
-| Trunk share, bands, padding | 90%, 0, all | **87.8%**, 0, all 20,745 (`make check-rules`) | trunk guides 95.9% on met3 and met4 (run 13: 95.7%) |
+| Target | Limit | Measured, run 14 final (run 13) |
+|---|---|---|
+| Setup, ss_100C_1v60 | WNS >= 0 | -0.963 ns, 624 of 28,282 endpoints (-0.750 ns, 816) |
+| Hold, ss / tt / ff | WNS >= 0 | +0.069 / +0.040 / **-0.032** ns, 1 endpoint at ff (-0.154 / -0.116 / -0.051) |
+| Port register skew, `clk` | <= 0.5 ns | 0.246 ns (1.531 ns) |
+| Clock slew at tt | <= 150 ps | **327 ps** on 49 of 12,390 pins (355 ps on 33) |
+| Clock latency at ss | (issue target 3.5 ns) | 6.09 ns |
+| Slew and capacitance | Liberty and SDC | **2,618 slew pins** over at ss, most behind the `scan_mode` port buffer; capacitance passes (2,912 and 1) |
+| Port buffers | every input | pass (3 unbuffered) |
+| Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,166 (sustained workload, 11 codewords back to back) |
+| Lone codeword latency | <= 1,929 cycles | 1,614 |
+| Coverage | 90% lines and branches | 100% lines, 99.84% branches |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% |
+| Equivalence, RTL match, gate-level bench | pass | pass |
+| Routing | 0 violations | **2** met4 spacing on `dec1_rdata[24]` (0) |
+| DRC, the kit's KLayout deck | 0 | **120**: 119 from seven crowded ring strap via stacks on VDD, 1 met4 spacing (not finished on run 13) |
+| Antennas | 0 | **573 nets** (600) |
+| LVS | pass | pass (each supply 7 pieces) |
+| Power grid in one piece | pass | pass (7 pieces a supply) |
+| Static IR drop | <= 3% | **VDD 4.07%** (73.3 mV) in `u_spectrum0.u_sram`; VSS passes (did not run) |
+| Power at the workload | | 115.0 mW, sign-off's figure |
+| Die area (bounding box) | goal at freeze | 6,377,236 um2 |
+| Scan shift, 9 chains | pass | pass, 1,653 cycles (`make scan-final`, run 13) |
+| Scan share | full scan | 12,366 of 12,390 flops on chains, 24 synchronizer flops off (`make scan-report`, run 13) |
+| Clock gating | | 92.1% of registers behind a gate; clock power at tt 33.71 mW, 109.05 mW with every enable on (`make gating-report`, run 13) |
+| Four-state reset check | pass | pass, and fails on three broken copies (`make negative-xstate`) |
+| SRAM capture margin | >= 0 | pass, worst hold 0.487 ns, worst setup 0.796 ns (`make sram-margin-final`, run 13) |
+| Trunk share, bands, padding | 90%, 0, all | **87.8%**, 0, all 20,745 (`make check-rules`, run 13); run 14's trunk guides 95.9% on met3 and met4 |
 
-The bench, coverage and mutant figures come from a `signoff run --only
-bench,coverage,mutants` on the bench of commit `b59e314`, the scan and
-gating reports from run 13's final.
+The bench, coverage and mutant figures come from run 14's sign-off (bench
+of commit `b59e314`). The project's own reports marked run 13 were not run
+again on run 14's final.
 
 ## Closed and open
 
@@ -93,47 +92,59 @@ Closed:
   run 12 (6.0 ns target, routed clean in 64 passes).
 - Supplies in one piece (from run 14). Each SRAM ring side is joined to the
   rails by a strap carried into the rows; the power grid stage checks both
-  supplies with the macros connected, and sign-off's grid check passes on
-  run 14's placed database. `make check-supply`, which checked the pieces
-  apart, is retired. `make check-ir` stays until sign-off's own IR check has
-  run on a routed final with the chip's feed points.
+  supplies with the macros connected, and sign-off's `grid` and `lvs`
+  checks pass on run 14's final. `make check-supply` and `make check-ir`,
+  the project's own checks while sign-off could not judge the pieces, are
+  retired: sign-off's `ir` check now runs on the routed final with the
+  chip's feed points (VDD is still over its limit, see Open).
 - Port registers (from run 14): after the tree each is brought within
   0.1 ns of the registers' mean arrival at ss by a delay cell or an earlier
   net of its own gated domain; every input is buffered and the buffers are
-  kept from the unbuffer move of timing repair.
+  kept from the unbuffer move of timing repair. Sign-off's port skew
+  (0.246 ns at ss) and port buffer checks pass on run 14's final.
 - Own checks seen to fail on broken inputs: `make negative` (four-state,
   scan, SRAM margin), `make negative-xstate` (removed resets on
   `out_valid`, `u_channel.expect_header` and `ch_ready`), `make
-  negative-final` (IR drop with two feed points a supply, rules report on
-  broken copies of the routed database), `make negative-reports` (scan and
+  negative-final` (rules report on broken copies of the routed database), `make negative-reports` (scan and
   gating reports) and the feed-point script.
 - RTL freeze: the outline is fixed at 3,194.24 by 1,996.48 um, a die
   bounding box of 6,377,236 um2, with the notch and the bands in section
   13.1 of the specification.
 
 Open:
-- Setup. Run 13's final misses by 0.750 ns in lane paths. Run 14's tree
-  reaches -0.041 ns after repair, so the tree alone does not give the
-  +0.5 ns that routing takes. The lane paths need an RTL change: the
-  butterfly's operand select, add and compare close a loop through
-  `work_value` in one cycle, so a stage adds cycles to every step of the
-  row schedule. It has not been attempted.
-- The ECO stages on run 13's routing. The repair stage reaches -0.155 ns
-  of setup and meets hold at all three corners in its own report. Its
-  routing stops on pins without an access point (DRT-1231). Locking the
-  cells in the detailed placer's set-up run cut them from 25 to one, and
-  the stage now moves or mirrors each cell that the log names and runs
-  again (`flow/pnr.mk`). On run 13 five routing runs after the lock each
-  stopped on one or two new pins; the last finished the first pass with
-  529,207 violations, against 75,326 for run 14's whole first routing, and
-  stopped in the second. The
-  incremental routing of this ECO does not converge as written, and no
-  ECO final has been signed off. Routing every net again from the repaired
-  database's guides is the next attempt.
-- Hold, slew, capacitance and antennas on a routed final: run 13's final
-  had no repair after routing.
-- Clock slew at tt: 204 clock pins over 150 ps on run 14's placement
-  estimates after splitting 128 slow nets; not yet measured on a route.
+- Setup. Run 14's final misses by 0.963 ns at ss in sign-off, 624
+  endpoints, in lane paths whose capture clock arrives up to 1 ns before
+  the launch clock; the flow's own extraction read 0.773 ns. Run 14's tree
+  reached -0.041 ns after repair, so the tree alone does not give the
+  +0.5 ns that routing takes. The RTL change to the lane paths has not
+  been attempted: the butterfly's operand select, add and compare close a
+  loop through `work_value` in one cycle, so a stage adds cycles to every
+  step of the row schedule.
+- The ECO stages, rewritten in this session, have not written a routed
+  database. On run 14's routing the repair stage gave 875 registers a later
+  clock (useful skew, `flow/lib/useful_skew.tcl`), then reached +0.119 ns
+  of setup at ss and +0.050 ns of hold at ss, tt and ff on the flow's
+  extraction, with 228 hold buffers. Every wire is then removed and the
+  block routed globally again, with antennas repaired on those routes,
+  since the incremental routing of run 13's ECO did not converge (five
+  runs stopped on pins without access points; the last ended its first
+  pass with 529,207 violations). The global routing and antenna repair of
+  the whole block ran for hours in the first attempt, whose log was lost;
+  the routing has not finished. `FINAL_SOURCE` stays `5_2_route`.
+- Hold at ff: -0.032 ns on one scan input path on run 14's final.
+- Slew: 2,618 pins over 0.5 ns at ss on run 14's final, most behind the
+  `scan_mode` port buffer, whose net the tree stage's repair does not see
+  under `scan_mode`'s case analysis. The ECO stage repairs it with the
+  case lifted (779 slew violations mended before its routing); the buffer
+  trees at placement that the closure issue asks for are not built.
+- Clock slew at tt: 327 ps on 49 of 12,390 clock pins on run 14's final.
+- Antennas: 573 nets on run 14's final, which had no antenna repair.
+- IR drop on VDD: 4.07% against 3% on run 14's final, inside
+  `u_spectrum0.u_sram` at the block's lower-left corner; VSS 1.39%.
+- DRC: 119 shapes from seven ring strap via stacks that stood 0.91 um
+  beside the grid's own on VDD beside `u_llr1` (the power grid stage now
+  leaves them out and the ECO stage removes them, not yet through
+  sign-off), and the router's met4 spacing spot on `dec1_rdata[24]`.
 - Trunk share on met3 and met4: 87.8% on run 13 against 90%. About
   11.6 mm of the 17.3 mm on met1 and met2 is pin access at the tree
   buffers, and about 3 mm crosses the met4 bands on met2. The trunk rule
@@ -144,7 +155,7 @@ Open:
 - Size: 80,726 cells against the planned 36,000 (lanes about 3,980 cells
   each, the BCH unit about 18,300).
 - Hand-off views (`make views`, checked by `make check-views` on run 13's
-  final). The Liberty models carry no on-chip variation derate, so against
+  final; not yet written from run 14's). The Liberty models carry no on-chip variation derate, so against
   sign-off's conditions they are optimistic by up to 0.64 ns at ss (0.35 at
   tt, 0.23 at ff), and they state only the longest clock-to-output, up to
   0.61 ns above the shortest at ss. The integration SDC covers `func` only,
@@ -184,12 +195,11 @@ kit under `$PDK_ROOT`.
 | `make negative-views` | The view checks on a LEF with a pin moved, a LEF with the bands closed, a Liberty model with an arc changed and the slow model at the fast corner |
 | `make extract`, `make eco` | Extraction of the routed block; then port buffers, slew, setup and hold repair at ss, tt and ff (`5_3_eco_repair`), and antenna diodes with one rerouting (`5_3_eco`) |
 | `make clock-report` | Clock-pin slew at tt and port-register latency of a tree stage (`CLOCK_STAGE`, default `4_cts`), for trials; judges nothing |
-| `make check-ir` | Static drop of the grid fed at the chip's met5 crossings, after `signoff run`, until sign-off's own IR check runs on a routed final |
 | `make scan-report`, `make gating-report` | Scan share, chains and flops left off; registers behind gates and clock power with and without gating (after `signoff run`, for its activity) |
 | `make negative-xstate`, `make negative-reports` | The four-state check on broken RTL copies; the scan and gating reports on broken inputs |
 | `make negative` | Each own check on a broken copy of its input, where it must fail |
 | `make record` | Writes the main figures of the last whole sign-off run into `runs/signoff.csv` |
-| `make negative-final` | The IR and rules checks on broken inputs built from the routed database |
+| `make negative-final` | The rules check on broken inputs built from the routed database |
 | `make check-rules` | Clock-trunk layer share, reserved-band occupancy and padding on the routed database |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
 | `make sram-margin` | SRAM read capture margin with scaled clock-to-output |
