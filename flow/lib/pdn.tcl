@@ -231,16 +231,19 @@ foreach inst $macros {
                 }
                 odb::dbSBox_create $swire $strap_layer_object $x0 $y0 $x1 $y1 STRIPE
                 set xc [expr {($x0 + $x1) / 2}]
+                set laid 0
                 foreach y $rails {
-                    if {[via_stack_crowded $net $xc $y $swire]} {
+                    if {[via_stack_crowded $net $xc $y]} {
                         incr crowded_stacks
                         continue
                     }
                     foreach via $stack {
                         odb::dbSBox_create $swire $via $xc $y STRIPE
                     }
+                    note_via_stack $net $xc $y
+                    incr laid
                 }
-                dict incr joins "[$inst getName] [$net getName]" [llength $rails]
+                dict incr joins "[$inst getName] [$net getName]" $laid
             }
         }
     }

@@ -34,12 +34,40 @@ proc via_centres {net} {
     return $centres
 }
 
-# Whether a stack at x y would crowd a stack of the net in another wire
-proc via_stack_crowded {net x y own_swire} {
+# Via stack centres of each net by row, gathered once from the grid and
+# kept up to date by note_via_stack, since a scan of every via of a net for
+# each of the ring straps' stacks is slow
+set ::via_rows [dict create]
+
+proc via_rows_of {net} {
+    set name [$net getName]
+    if {![dict exists $::via_rows $name]} {
+        set rows [dict create]
+        foreach entry [via_centres $net] {
+            lassign $entry swire x y
+            dict lappend rows $y $x
+        }
+        dict set ::via_rows $name $rows
+    }
+    return [dict get $::via_rows $name]
+}
+
+proc note_via_stack {net x y} {
+    via_rows_of $net
+    set rows [dict get $::via_rows [$net getName]]
+    dict lappend rows $y $x
+    dict set ::via_rows [$net getName] $rows
+}
+
+# Whether a stack at x y would crowd a stack already laid on the net
+proc via_stack_crowded {net x y} {
     set pitch [via_stack_pitch]
-    foreach entry [via_centres $net] {
-        lassign $entry swire vx vy
-        if {$swire ne $own_swire && $vy == $y && $vx != $x && abs($vx - $x) < $pitch} {
+    set rows [via_rows_of $net]
+    if {![dict exists $rows $y]} {
+        return 0
+    }
+    foreach vx [dict get $rows $y] {
+        if {$vx != $x && abs($vx - $x) < $pitch} {
             return 1
         }
     }
