@@ -68,7 +68,7 @@ The targets against the measured figures are given in the following table.
 | Clock gating | | 92.1% of registers behind a gate; clock power at tt 33.71 mW, 109.05 mW with every enable on (`make gating-report`, run 13) |
 | Four-state reset check | pass | pass, and fails on three broken copies (`make negative-xstate`) |
 | SRAM capture margin | >= 0 | pass, worst hold 0.487 ns, worst setup 0.796 ns (`make sram-margin-final`, run 13) |
-| Trunk share, bands, padding | 90%, 0, all | **87.8%**, 0, all 20,745 (`make check-rules`, run 13); run 14's trunk guides 95.9% on met3 and met4 |
+| Trunk share, bands, padding | 90%, 0, all | **89.1%** of 144.6 mm (met1 3.6 mm, met2 12.2 mm), 0, all 20,745 (`scripts/check_rules.py` on run 14's final; run 13: 87.8%) |
 
 The bench, coverage and mutant figures come from run 14's sign-off (bench
 of commit `b59e314`). The project's own reports marked run 13 were not run
@@ -145,7 +145,8 @@ Open:
   beside the grid's own on VDD beside `u_llr1` (the power grid stage now
   leaves them out and the ECO stage removes them, not yet through
   sign-off), and the router's met4 spacing spot on `dec1_rdata[24]`.
-- Trunk share on met3 and met4: 87.8% on run 13 against 90%. About
+- Trunk share on met3 and met4: 89.1% on run 14's final (87.8% on run 13)
+  against 90%. On run 13, about
   11.6 mm of the 17.3 mm on met1 and met2 is pin access at the tree
   buffers, and about 3 mm crosses the met4 bands on met2. The trunk rule
   of run 14 gives the trunks met3 and met4 first, but with the 600 um tree
