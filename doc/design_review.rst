@@ -283,5 +283,14 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - Sign-off's IR check reads 4.07% on VDD (limit 3%) inside
        ``u_spectrum0.u_sram`` on run 14's final, against 1.39% on VSS.
      - serious
-     - Open; the cause is being traced (ring joins of that macro).
-     - Sign-off ``ir`` on run 14's final.
+     - The ring's right VDD side was not joined: the VSS block strap above
+       it lay 0.80 um away, inside the 1.0 um clearance that the ring
+       straps kept, so the macro's whole current came down the left side
+       from 3 via stacks. The clearance is now 0.5 um (the kit's met4
+       spacing is 0.3 um), which joins that side with 3 more stacks.
+       Making the ring straps supply pins, so that the chip's met5 feeds
+       them, read 0.35% and is the stronger change; it is not made, since
+       it puts feed points over the macros.
+     - Sign-off ``ir`` on run 14's final; sign-off's own IR script on that
+       final with the join added in memory read 1.74% on VDD (no routing
+       redone); not yet through a run.

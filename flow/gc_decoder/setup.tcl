@@ -103,9 +103,15 @@ set strap_width         1.6
 set strap_pitch         60.0
 
 # Straps over the SRAM rings' met4 sides reach this far into the rows, past
-# three or four rails of their own net, and keep this clear of other met4
+# three or four rails of their own net, and keep this clear of other met4.
+# At 1.0 um the right VDD side of u_spectrum0 stayed unjoined, since the VSS
+# block strap above it lies 0.80 um away, and its whole current came down
+# the left side from 3 via stacks: sign-off read 4.07% of drop on VDD on run
+# 14's final. 0.5 um keeps above the kit's met4 spacing of 0.3 um (0.4 um
+# beside metal over 3 um wide) and joins that side with 3 more stacks; with
+# the join added to run 14's final, sign-off's IR script read 1.74%.
 set ring_strap_reach     20.0
-set ring_strap_clearance 1.0
+set ring_strap_clearance 0.5
 
 # ----------------------------------------------------------------------------
 # Placement

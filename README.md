@@ -140,7 +140,11 @@ Open:
 - Clock slew at tt: 327 ps on 49 of 12,390 clock pins on run 14's final.
 - Antennas: 573 nets on run 14's final, which had no antenna repair.
 - IR drop on VDD: 4.07% against 3% on run 14's final, inside
-  `u_spectrum0.u_sram` at the block's lower-left corner; VSS 1.39%.
+  `u_spectrum0.u_sram` at the block's lower-left corner; VSS 1.39%. The
+  ring's right VDD side was left unjoined by a 1.0 um clearance to the VSS
+  strap above it (0.80 um away). The clearance is now 0.5 um, which joins
+  it; sign-off's IR script, run on run 14's final with that join added in
+  memory, read 1.74%. No run has been made with it yet.
 - DRC: 119 shapes from seven ring strap via stacks that stood 0.91 um
   beside the grid's own on VDD beside `u_llr1` (the power grid stage now
   leaves them out and the ECO stage removes them, not yet through
