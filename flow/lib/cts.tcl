@@ -43,7 +43,7 @@ clone_clock_gates
 # Clock trees
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design_all_nets
 
 # The tree builder sizes its wire segments to the buffers' Liberty slew
 # limit (1.5 ns) unless told otherwise, and sign-off holds clock pins to
@@ -218,7 +218,7 @@ report_corner_slack $report_file
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design_all_nets
 repair_timing -setup \
     -setup_margin $setup_margin \
     -repair_tns 100 \

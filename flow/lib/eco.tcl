@@ -102,9 +102,7 @@ buffer_input_ports
 # scan_mode is held at 0 by case analysis, which hides its wire from the
 # repair, so the case is lifted for repair_design alone.
 repair_clock_nets
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
+repair_design_all_nets
 source [file join [file dirname [info script]] clock_slew.tcl]
 upsize_slow_clock_drivers
 if {$useful_skew} {

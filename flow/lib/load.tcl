@@ -43,6 +43,16 @@ proc write_stage {name} {
     write_db $::build_dir/$name.odb
 }
 
+# scan_mode is held at 0 by case analysis, which hides its net from
+# repair_design: on run 14's final its port buffer drove 2.2 ns of slew at
+# ss, and 2,618 pins were over 0.5 ns. The case is lifted for repair_design
+# alone.
+proc repair_design_all_nets {} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Functional constraints, wire estimates and cells kept out of repair
 proc read_constraints {} {
     read_sdc $::env(FUNC_SDC)

@@ -20,7 +20,7 @@ repair_tie_fanout $tie_library/$tie_cell/LO
 repair_tie_fanout $tie_library/$tie_cell/HI
 
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_timing -setup -repair_tns 100 -max_passes 4
 
 # ----------------------------------------------------------------------------
