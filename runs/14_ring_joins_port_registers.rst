@@ -285,5 +285,36 @@ passes gave setup -0.163 ns and hold -0.472 / -0.362 / -0.279 ns at ss / tt
 to 14:43 before it was stopped for the margin change. Its output showed
 the whole block's global routing in its overflow passes at 11:10; its
 log was removed at the restart, so where the remaining time went (global
-routing or the antenna repair on its routes) is not known. The fixed stage was started again; what it reached by the
-end of this session is in the README.
+routing or the antenna repair on its routes) is not known. The fixed stage (flow of commit ``8cf6355``, started at
+14:50) gave, in its own report on the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ring strap via stacks
+     - 7 removed on VDD
+   * - repair_design, ``scan_mode`` case lifted
+     - 779 slew violations; 599 cells resized, 105 buffers
+   * - useful skew
+     - 984 registers under 0.3 ns, 641 then 234 given a later clock, 875
+       delay cells; setup -0.773 to -0.731 ns, hold at ss / tt / ff
+       -0.183 / -0.197 / -0.174 ns
+   * - repair_timing, setup to 0.25 ns
+     - +0.119 ns, 7 endpoints under the margin; 152 cells upsized
+   * - repair_timing, hold to 0.05 ns
+     - 237 endpoints, 228 buffers, +0.050 ns
+   * - global routing of the whole block
+     - 10 minutes 28 seconds; 536 overflow (511 on met4), passed to the
+       detailed router
+   * - antenna repair on the global routes, first pass
+     - 1,013 violations; 346 jumpers on 306 nets, then 1,939 diodes, and
+       5,174 nets routed globally again
+
+The worst registers' own launch paths leave them little room, so the
+skew moved the worst path by 0.04 ns only; the timing repair did the
+rest. What the stage reached by the end of this session is in the
+README.

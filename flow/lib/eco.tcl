@@ -26,6 +26,16 @@ foreach supply [list $power_net $ground_net] {
     utl::report "Ring strap via stacks removed beside the grid's own on $supply: $removed"
 }
 
+# Ring sides that the grid of an older database left unjoined get their
+# straps under the present rules (run 14: u_spectrum0's right VDD side, at
+# a clearance of 1.0 um). Their reach into the rows crosses signal wires,
+# so this is done only where every wire is routed again.
+if {$eco_reroute_all} {
+    source [file join [file dirname [info script]] ring_joins.tcl]
+    set tech [ord::get_db_tech]
+    utl::report "Ring straps added: [join_macro_rings 1]"
+}
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
