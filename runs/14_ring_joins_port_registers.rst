@@ -316,5 +316,11 @@ flow's extraction:
 
 The worst registers' own launch paths leave them little room, so the
 skew moved the worst path by 0.04 ns only; the timing repair did the
-rest. What the stage reached by the end of this session is in the
-README.
+rest.
+
+That start was stopped during its antenna repair at 15:17, and the stage
+was started again with the flow of commit ``1a5164d``, which also lays
+the missing ring strap of ``u_spectrum0``'s right VDD side (3 via stacks)
+before the global routing. Its routing takes about two and a half hours
+and had not finished when this session's work was landed; what it reached
+is in the README.

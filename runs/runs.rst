@@ -207,5 +207,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``, ``07_detailed_route.rst``,
 ``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
-``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``. Run 09 measured
+``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
+``15_supply_fixes.rst`` (started, no figures yet). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

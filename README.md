@@ -35,9 +35,12 @@ through an SRAM rests on its typical-only view.
 
 The ECO stages were rewritten in this session (useful skew, repair to a
 0.25 ns margin, every wire routed again from new global routes with
-antennas repaired on them; commit `beba3ef` and later). They were started
-on run 14's routing and have not written a routed database, so no ECO
-figure is signed off.
+antennas repaired on them, missing SRAM ring joins laid; commits `fa45922`
+to `1a5164d`). They were started on run 14's routing and have not written
+a routed database, so no ECO figure is signed off. Run 15
+([runs/15_supply_fixes.rst](runs/15_supply_fixes.rst)), a clean build with
+the supply and slew fixes of this session, was started and has no figures
+yet.
 
 The targets against the measured figures are given in the following table.
 
@@ -128,9 +131,11 @@ Open:
   block routed globally again, with antennas repaired on those routes,
   since the incremental routing of run 13's ECO did not converge (five
   runs stopped on pins without access points; the last ended its first
-  pass with 529,207 violations). The global routing and antenna repair of
-  the whole block ran for hours in the first attempt, whose log was lost;
-  the routing has not finished. `FINAL_SOURCE` stays `5_2_route`.
+  pass with 529,207 violations). The whole block's global routing took
+  10.5 minutes with 536 overflow passed to the detailed router; the
+  antenna repair on its routes found 1,013 violations and placed 346
+  jumpers and 1,939 diodes in its first pass. The routing has not
+  finished. `FINAL_SOURCE` stays `5_2_route`.
 - Hold at ff: -0.032 ns on one scan input path on run 14's final.
 - Slew: 2,618 pins over 0.5 ns at ss on run 14's final, most behind the
   `scan_mode` port buffer, whose net the tree stage's repair does not see
