@@ -196,15 +196,17 @@ proc delay_cell_for {shortfall} {
     return $chosen
 }
 
-proc add_clock_delay {iterm cell} {
+# A delay cell on one clock pin, named from base; used for port registers
+# here and by useful_skew.tcl
+proc add_clock_delay {iterm cell {base port_register_delay}} {
     set units [$::block getDbUnitsPerMicron]
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer \
         -buffer_cell $cell \
         -load_pins   [list [timing_pin $iterm]] \
         -location    [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name port_register_delay \
-        -net_name    port_register_delay_net
+        -buffer_name $base \
+        -net_name    ${base}_net
     [$iterm getNet] setSigType CLOCK
 }
 

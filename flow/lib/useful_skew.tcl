@@ -74,18 +74,6 @@ proc skew_cell_for {room} {
     return [list $chosen $best]
 }
 
-proc add_skew_delay {iterm cell} {
-    set units [$::block getDbUnitsPerMicron]
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer \
-        -buffer_cell $cell \
-        -load_pins   [list [timing_pin $iterm]] \
-        -location    [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name useful_skew_delay \
-        -net_name    useful_skew_delay_net
-    [$iterm getNet] setSigType CLOCK
-}
-
 proc apply_useful_skew {} {
     set ::useful_skew_clock_pins [dict create]
     set target $::useful_skew_target_ns
@@ -125,7 +113,7 @@ proc apply_useful_skew {} {
             lappend changes [list $clock $cell]
         }
         foreach change $changes {
-            add_skew_delay {*}$change
+            add_clock_delay {*}$change useful_skew_delay
         }
         set shifted [llength $changes]
         incr total $shifted
