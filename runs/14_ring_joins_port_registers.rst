@@ -324,3 +324,77 @@ the missing ring strap of ``u_spectrum0``'s right VDD side (3 via stacks)
 before the global routing. Its routing takes about two and a half hours
 and had not finished when this session's work was landed; what it reached
 is in the README.
+
+Failing setup endpoints at ss, read by family
+=============================================
+
+Sign-off's per-endpoint setup report of run 14's final and the lane RTL
+were read, and lane paths were timed again in a separate OpenSTA session
+on the final database with sign-off's ss parasitics and SDC (matching its
+-0.963 ns). Nothing was synthesized or simulated for this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16
+
+   * - Register family (``u_lane[*]``)
+     - Endpoints
+     - Worst (ns)
+     - Total (ns)
+   * - ``spectrum_code``
+     - 243
+     - -0.778
+     - -56.9
+   * - ``work_value``
+     - 172
+     - -0.688
+     - -40.9
+   * - ``best_value``
+     - 52
+     - -0.963
+     - -14.2
+   * - ``sign_wide``, ``sign_narrow``
+     - 54
+     - -0.664
+     - -14.4
+   * - ``label``
+     - 38
+     - -0.669
+     - -9.2
+   * - index and ``a0`` decisions
+     - 39
+     - -0.469
+     - -6.0
+   * - ``work_flag``
+     - 26
+     - -0.416
+     - -4.2
+
+The worst paths run through the butterfly's shared adders and join parts
+that no one operation uses together: the zero test that sets ``fused``
+drives the subtract of the fused steps, while the compare after the adder
+is used only by the min-sum and round steps, whose subtract comes from the
+operands' sign bits. Paths from ``llr_store`` and ``read_even`` to
+``best_value``, the decisions, the level-3 label and ``spectrum_code`` are
+of that kind. They are not excepted in the constraints: the project has no
+proof or assertion for them, and the fix belongs in the RTL. In lane 2,
+``work_value`` to ``work_value``, the one-cycle loop, meets at +0.11 ns.
+
+Changes that add no cycle, for a later run (none made):
+
+- In the fused and final steps, give the adders fixed subtracts and pick
+  the result by ``fused`` after them (``gc_lane_butterfly.sv``), about 2 ns
+  off every path through it, about 1,700 cells, no flops.
+- Register each butterfly's add or subtract choice one step early
+  (``gc_lane.sv``), about 1.5 ns off the ``top_a0`` paths, 126 flops.
+- Take ``best_value`` one step later as a copy of ``work_value[0]``, which
+  takes its 52 endpoints off the butterfly.
+- Register the spectrum sums and quantize a step later (1,050 flops), or
+  first try a quantizer that compares against both thresholds instead of
+  negating.
+
+The level-2 lane latency is at its limit of 26 cycles at 14 lanes, so a
+register inside the one-cycle loop is not possible there. These figures
+are estimates from path reports; a flow run with the change must confirm
+them, and the lane bench and an equivalence check of the butterfly are the
+checks for it.
