@@ -120,9 +120,11 @@ Open:
   the launch clock; the flow's own extraction read 0.773 ns. Run 14's tree
   reached -0.041 ns after repair, so the tree alone does not give the
   +0.5 ns that routing takes. The RTL change to the lane paths has not
-  been attempted: the butterfly's operand select, add and compare close a
-  loop through `work_value` in one cycle, so a stage adds cycles to every
-  step of the row schedule.
+  been made. A register inside the one-cycle loop through `work_value`
+  would add cycles to every row step, and level 2 has none to spare. A
+  reading of the 624 endpoints (run 14's record) finds the worst paths
+  joining parts of the butterfly that no one operation uses together, and
+  proposes zero-cycle changes to it; none is made or measured yet.
 - The ECO stages, rewritten in this session, have not written a routed
   database. On run 14's routing the repair stage gave 875 registers a later
   clock (useful skew, `flow/lib/useful_skew.tcl`), then reached +0.119 ns
