@@ -135,9 +135,11 @@ Open:
   runs stopped on pins without access points; the last ended its first
   pass with 529,207 violations). The whole block's global routing took
   10.5 minutes with 536 overflow passed to the detailed router; the
-  antenna repair on its routes found 1,013 violations and placed 346
-  jumpers and 1,939 diodes in its first pass. The routing has not
-  finished. `FINAL_SOURCE` stays `5_2_route`.
+  antenna repair on its routes found 1,010 violations and placed 342
+  jumpers and 1,943 diodes in its first pass, whose global rerouting of
+  5,174 nets was still running 32 minutes later, when this was written.
+  The repaired database and its routing had not been written.
+  `FINAL_SOURCE` stays `5_2_route`.
 - Hold at ff: -0.032 ns on one scan input path on run 14's final.
 - Slew: 2,618 pins over 0.5 ns at ss on run 14's final, most behind the
   `scan_mode` port buffer, whose net the tree stage's repair does not see
