@@ -105,7 +105,7 @@ $(eval $(call stage,2_floorplan,flow/lib/pdn.tcl,$(BUILD_DIR)/2_2_scan.odb))
 $(eval $(call stage,3_1_global_place,flow/lib/global_place.tcl,$(BUILD_DIR)/2_floorplan.odb,flow/lib/scan_stitch.tcl flow/lib/fanout_tree.tcl $(SDC_INPUTS)))
 $(eval $(call stage,3_place,flow/lib/place.tcl,$(BUILD_DIR)/3_1_global_place.odb,$(SDC_INPUTS)))
 $(eval $(call stage,4_cts,flow/lib/cts.tcl,$(BUILD_DIR)/3_place.odb,flow/lib/clone_gates.tcl flow/lib/clock_slew.tcl flow/lib/ports.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
-$(eval $(call stage,5_1_global_route,flow/lib/global_route.tcl,$(BUILD_DIR)/4_cts.odb,$(LAYOUT_INPUTS) $(SDC_INPUTS)))
+$(eval $(call stage,5_1_global_route,flow/lib/global_route.tcl,$(BUILD_DIR)/4_cts.odb,flow/lib/hold_mend.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
 $(eval $(call stage,5_2_route,flow/lib/detail_route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_INPUTS),$(ROUTE_THREADS)))
 
 # Extraction runs in a session of its own, since it drops the router's
@@ -114,7 +114,7 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/lib/extract.tcl flo
 	@mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_extract.log flow/lib/extract.tcl
 
-$(eval $(call stage,5_3_eco_repair,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,flow/lib/clock_slew.tcl flow/lib/ports.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
+$(eval $(call stage,5_3_eco_repair,flow/lib/eco.tcl,$(BUILD_DIR)/5_2_route.odb,flow/lib/hold_mend.tcl flow/lib/clock_slew.tcl flow/lib/ports.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS) $(BUILD_DIR)/5_2_route.spef,$(ROUTE_THREADS)))
 # The ECO routing stops on a pin that has no access point (DRT-1231). It is
 # then run again, up to ECO_ATTEMPTS times in all, with the pins that the
 # log names in 5_3_eco_blocked.txt, whose cells eco_route.tcl moves.

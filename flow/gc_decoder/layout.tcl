@@ -25,15 +25,16 @@ set clock_tree_options  {}
 
 # Sign-off holds clock pins to 150 ps at tt; ss slews run about 1.7 times
 # tt's. The tree builder's segments are characterised to 200 ps at ss, and
-# any tree buffer whose loads exceed 220 ps at ss after the tree is built is
-# upsized. Clock wires over 700 um get repeaters (repair_clock_nets), the
+# any tree buffer whose loads exceed 180 ps at ss after the tree is built is
+# upsized. At 220 ps, routing took 49 clock pins of run 14's final over
+# 150 ps at tt (up to 190 ps behind leaf buffers). Clock wires over 700 um get repeaters (repair_clock_nets), the
 # 1.5 mm wire from the port on the left edge to the root among them.
 # Repeaters are added after the tree is balanced, so each one widens the
 # registers' latency spread: on run 13's placement, 300 um repeaters and
 # 200 um between tree buffers spread it over 3.5 ns, and 700 um and 600 um
 # over 2.4 ns, for 0.4 ns more setup slack after the tree's repair.
 set clock_slew_char_s   200e-12
-set clock_slew_target_ns 0.22
+set clock_slew_target_ns 0.18
 
 # Rounds of upsizing, then splitting the nets of the strongest buffers that
 # are still slow. On run 13's placement one split of 84 nets took the clock
@@ -58,6 +59,13 @@ set sram_clock_offset   6.0
 
 set setup_margin        0.02
 set hold_margin         0.05
+
+# Hold endpoints that repair_timing leaves under this slack get a delay
+# cell each (flow/lib/hold_mend.tcl), where setup has the room
+set hold_mend_threshold  0.02
+set hold_mend_setup_room 1.0
+set hold_mend_cell       sky130_fd_sc_hd__dlygate4sd1_1
+set hold_mend_limit      100
 set repair_passes       8
 
 # The ECO stage repairs on the routed block's own extraction. Sign-off read
@@ -110,6 +118,13 @@ set antenna_repair_at_global_route 0
 # clears such leftovers with its own.
 set route_end_passes     32
 set eco_route_end_passes 40
+
+# Antenna repair rounds on the routed block, each followed by a routing of
+# the opened nets in the same session (flow/lib/detail_route.tcl). On run
+# 14's routing one round placed 2,370 diodes on 977 violations and opened
+# 1,169 nets, whose routing began at 15,765 violations, against 75,326 for
+# the whole first routing.
+set route_antenna_rounds 2
 
 # Antenna repair and rerouting rounds in the ECO stage after its routing.
 # Each costs a routing of at least three full passes (about 20 minutes a

@@ -20,6 +20,32 @@ detailed_route \
     -output_drc $report_dir/5_2_route_drc.rpt \
     -verbose 1
 
-# Antennas are checked and repaired in the ECO stage, which reroutes the
-# nets it changes anyway, so that each repair costs one routing, not two
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in on the routed wires, in the router's own session, so that
+# each further routing lays only the nets that the repair opened. The input
+# ports' nets are dont_touch against repair_timing, which would also stop
+# the repair from giving them a diode (ODB-0373).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
+set violations [check_antennas]
+for {set round 1} {$violations > 0 && $round <= $route_antenna_rounds} {incr round} {
+    utl::report "Antenna round $round: $violations nets"
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    global_connect
+    detailed_route \
+        -droute_end_iter $route_end_passes \
+        -output_drc $report_dir/5_2_route_drc.rpt \
+        -verbose 1
+    set violations [check_antennas -report_file $report_dir/5_2_antenna.rpt]
+}
+utl::report "Antenna nets after routing: $violations"
+
 write_stage 5_2_route

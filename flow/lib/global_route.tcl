@@ -134,6 +134,8 @@ if {$hold_repair_after_global_route} {
     repair_timing -hold \
         -hold_margin $hold_margin \
         -max_buffer_percent 5
+    source [file join [file dirname [info script]] hold_mend.tcl]
+    mend_hold_endpoints $hold_mend_threshold $hold_mend_setup_room $hold_mend_cell $hold_mend_limit
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
