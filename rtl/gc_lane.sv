@@ -182,7 +182,10 @@ module gc_lane (
           5'd8:  value = round_step(ROUND_TWO, TIE_X, DECIDE_NONE);
           5'd9:  value = round_step(ROUND_FOUR, TIE_FOUR_WIDE, DECIDE_NONE);
           5'd10: value = round_step(ROUND_EIGHT, TIE_EIGHT_WIDE, DECIDE_BEST);
-          5'd11: value = step_control(READ_EVEN, OP_STAGE, PATTERN_DIFF);
+          5'd11: begin
+            value        = step_control(READ_EVEN, OP_STAGE, PATTERN_DIFF);
+            value.decide = DECIDE_BEST_VALUE;
+          end
           5'd12: value = step_control(READ_ODD, OP_STAGE, PATTERN_DIFF);
           5'd13: value = step_control(READ_SPLIT, OP_STAGE, PATTERN_FULL);
           5'd14: value = step_control(READ_SPLIT, OP_STAGE, PATTERN_FULL);
@@ -326,6 +329,10 @@ module gc_lane (
   assign eight_expanded = expand(eight_a0, {1'b0, eight_index});
   assign eight_choice   = eight_expanded[7:0];
 
+  // Subtract choices of the step, loaded at the end of the step before
+  logic [7:0]        unit_choice;
+  logic              second_differs;
+
   logic signed [8:0] x_value [8];
   logic              x_flag [8];
   logic signed [8:0] y_value [8];
@@ -344,40 +351,8 @@ module gc_lane (
                  | ({9{read_odd[i]}}   & 9'(signed'(llr_store[2 * i + 17])));
       y_flag[i]  = read_other[i] & work_flag[i + 8];
 
-      case (control.pattern)
-        PATTERN_PAIR: begin
-          first_choice[i]  = 1'(i);
-          second_choice[i] = 1'(i);
-        end
-        PATTERN_QUAD: begin
-          first_choice[i]  = 1'(i >> 1);
-          second_choice[i] = 1'(i >> 1);
-        end
-        PATTERN_CHOICE: begin
-          first_choice[i]  = eight_choice[i];
-          second_choice[i] = eight_choice[i];
-        end
-        PATTERN_SUM: begin
-          first_choice[i]  = 1'b0;
-          second_choice[i] = 1'b0;
-        end
-        PATTERN_DIFF: begin
-          first_choice[i]  = 1'b1;
-          second_choice[i] = 1'b1;
-        end
-        PATTERN_TOP: begin
-          first_choice[i]  = top_expanded[2 * i + int'(control.read == READ_ODD)];
-          second_choice[i] = top_expanded[2 * i + int'(control.read == READ_ODD)];
-        end
-        PATTERN_WORD: begin
-          first_choice[i]  = top_word[2 * i + int'(control.read == READ_ODD)];
-          second_choice[i] = top_word[2 * i + int'(control.read == READ_ODD)];
-        end
-        default: begin
-          first_choice[i]  = 1'b0;
-          second_choice[i] = 1'b1;
-        end
-      endcase
+      first_choice[i]  = unit_choice[i];
+      second_choice[i] = unit_choice[i] | second_differs;
     end
 
     // Kept level-3 winner against the second half's winner
@@ -573,6 +548,78 @@ module gc_lane (
   end
 
   // ------------------------------------------------------------------------
+  // Subtract choices
+  // ------------------------------------------------------------------------
+
+  // Top word as it stands after this step
+  logic [15:0] next_top_word;
+
+  always_comb begin
+    next_top_word = top_word;
+    if (control.top_word) begin
+      case (row_level)
+        2'd0:    next_top_word = composite_wide;
+        2'd1:    next_top_word = composite_narrow;
+        default: next_top_word = top_expanded;
+      endcase
+    end
+  end
+
+  // Each choice is loaded from the decisions and top word as this step
+  // leaves them. That covers a top pattern right after its decision (level
+  // 2) and a word pattern right after the top word load (levels 0 and 1).
+  // The word of a decision taken in this step is prepared for both
+  // tournament outcomes, so the live compare only selects.
+  logic [15:0] sixteen_parity [2];
+  logic [7:0]  eight_parity [2];
+  logic [15:0] next_top_expanded;
+  logic [7:0]  next_eight_choice;
+  logic [7:0]  next_choice;
+  logic        next_odd;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      for (int j = 0; j < 16; j++) begin
+        sixteen_parity[n][j] = ^(4'(j) & sixteen_option[n]);
+      end
+      for (int j = 0; j < 8; j++) begin
+        eight_parity[n][j] = ^(3'(j) & eight_option[n]);
+      end
+    end
+
+    next_top_expanded = top_expanded;
+    if (control.decide == DECIDE_TOP) begin
+      next_top_expanded = {16{winner_negative[0]}} ^ (live ? sixteen_parity[1] : sixteen_parity[0]);
+    end
+    next_eight_choice = eight_choice;
+    if (control.decide == DECIDE_EIGHT) begin
+      next_eight_choice = {8{winner_negative[0]}} ^ (live ? eight_parity[1] : eight_parity[0]);
+    end
+  end
+
+  assign next_odd = (next_control.read == READ_ODD);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      case (next_control.pattern)
+        PATTERN_PAIR:   next_choice[i] = 1'(i);
+        PATTERN_QUAD:   next_choice[i] = 1'(i >> 1);
+        PATTERN_CHOICE: next_choice[i] = next_eight_choice[i];
+        PATTERN_DIFF:   next_choice[i] = 1'b1;
+        PATTERN_TOP:    next_choice[i] = next_top_expanded[2 * i + int'(next_odd)];
+        PATTERN_WORD:   next_choice[i] = next_top_word[2 * i + int'(next_odd)];
+        default:        next_choice[i] = 1'b0;
+      endcase
+    end
+  end
+
+  // Only a full stage gives its two adders different choices
+  always_ff @(posedge clk) begin
+    unit_choice    <= next_choice;
+    second_differs <= (next_control.pattern == PATTERN_FULL);
+  end
+
+  // ------------------------------------------------------------------------
   // Datapath registers
   // ------------------------------------------------------------------------
 
@@ -647,6 +694,9 @@ module gc_lane (
     end
 
     // Decisions
+    // The level-3 winner is copied from slot 0 a step after its round, to
+    // keep the compare select off its path. The round wrote it there, and
+    // the next step overwrites the slot only at its end.
     case (control.decide)
       DECIDE_FOUR: begin
         four_a0    <= winner_negative[0];
@@ -660,21 +710,12 @@ module gc_lane (
         top_a0    <= winner_negative[0];
         top_index <= index_sixteen;
       end
-      DECIDE_BEST: begin
-        best_value <= first_value[0];
-        best_index <= index_sixteen;
-      end
+      DECIDE_BEST:       best_index <= index_sixteen;
+      DECIDE_BEST_VALUE: best_value <= work_value[0];
       default: begin
       end
     endcase
-
-    if (control.top_word) begin
-      case (row_level)
-        2'd0:    top_word <= composite_wide;
-        2'd1:    top_word <= composite_narrow;
-        default: top_word <= top_expanded;
-      endcase
-    end
+    top_word <= next_top_word;
 
     // Spectrum codes, half by half
     for (int i = 0; i < 8; i++) begin

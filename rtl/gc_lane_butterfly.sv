@@ -73,7 +73,10 @@ module gc_lane_butterfly (
   assign fused = ~x_zero & ~y_zero & (x_sign ^ y_sign ^ flags_differ);
 
   // A compare subtracts operands of equal sign and adds the others, which
-  // cannot overflow at any magnitude.
+  // cannot overflow at any magnitude. Fused and final stages always form
+  // the sum in the first adder and the difference in the second, and fused
+  // picks between them only after the adders, because on the subtract
+  // inputs it set the longest lane paths.
   logic first_subtract;
   logic second_subtract;
 
@@ -86,12 +89,9 @@ module gc_lane_butterfly (
         first_subtract  = same_sign;
         second_subtract = ~same_sign;
       end
-      OP_FUSED: begin
-        first_subtract  = flags_differ ^ fused;
-        second_subtract = flags_differ ^ fused;
-      end
+      OP_FUSED,
       OP_FINAL: begin
-        first_subtract  = flags_differ ^ fused;
+        first_subtract  = flags_differ;
         second_subtract = ~flags_differ;
       end
       default: begin
@@ -103,27 +103,48 @@ module gc_lane_butterfly (
   // Adders
   // ------------------------------------------------------------------------
 
-  logic signed [8:0] first_sum;
+  logic signed [8:0] first_adder_sum;
+  logic signed [8:0] second_adder_sum;
 
   gc_lane_adder u_first_adder (
     .a        (x_value),
     .b        (y_value ^ {9{first_subtract}}),
     .carry_in (first_subtract),
-    .sum      (first_sum)
+    .sum      (first_adder_sum)
   );
 
   gc_lane_adder u_second_adder (
     .a        (x_value),
     .b        (y_value ^ {9{second_subtract}}),
     .carry_in (second_subtract),
-    .sum      (second_sum)
+    .sum      (second_adder_sum)
   );
 
+  // Fused pick: both results take the winner in a fused stage, the first
+  // result only in a final stage
+  logic              fused_operation;
+  logic              first_takes_difference;
+  logic              second_takes_sum;
+  logic signed [8:0] first_sum;
+
+  assign fused_operation        = (operation == OP_FUSED) | (operation == OP_FINAL);
+  assign first_takes_difference = fused_operation & fused;
+  assign second_takes_sum       = (operation == OP_FUSED) & ~fused;
+
+  assign first_sum              = first_takes_difference ? second_adder_sum : first_adder_sum;
+  assign second_sum             = second_takes_sum ? first_adder_sum : second_adder_sum;
+
+  // Each adder has its own zero test, picked like the sums, so that the
+  // pick follows the test on the compare path instead of preceding it.
+  logic first_adder_zero;
+  logic second_adder_zero;
   logic first_zero;
   logic second_zero;
 
-  assign first_zero  = (first_sum == '0);
-  assign second_zero = (second_sum == '0);
+  assign first_adder_zero  = (first_adder_sum == '0);
+  assign second_adder_zero = (second_adder_sum == '0);
+  assign first_zero        = first_takes_difference ? second_adder_zero : first_adder_zero;
+  assign second_zero       = second_takes_sum ? first_adder_zero : second_adder_zero;
 
   // ------------------------------------------------------------------------
   // Compares
