@@ -123,7 +123,10 @@ set eco_route_end_passes 40
 # the opened nets in the same session (flow/lib/detail_route.tcl). On run
 # 14's routing one round placed 2,370 diodes on 977 violations and opened
 # 1,169 nets, whose routing began at 15,765 violations, against 75,326 for
-# the whole first routing.
+# the whole first routing, and reached 2 after 1 h 56 min at 4 threads. That
+# trial ran in a new session and stopped on signal 11 while writing the
+# wires back (odb::dbWireEncoder::newPath), so the first routing is saved
+# apart before the rounds.
 set route_antenna_rounds 2
 
 # Antenna repair and rerouting rounds in the ECO stage after its routing.

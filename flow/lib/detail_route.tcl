@@ -20,6 +20,11 @@ detailed_route \
     -output_drc $report_dir/5_2_route_drc.rpt \
     -verbose 1
 
+# The first routing is kept apart, since a routing that reads its wires
+# back in a new session stopped on signal 11 while writing them (run 14's
+# routing, after antenna repair)
+write_db $build_dir/5_2_route_first.odb
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
