@@ -858,7 +858,10 @@ channel words), ``expect.hex`` (the output beats, bit 32 = ``out_last``)
 and ``codewords.hex`` (the position of each codeword header in the channel
 words). Each file starts with one comment line and then the entry count, so
 that ``$readmemh`` loads the count as entry 0. The generator's docstring says
-what each case holds.
+what each case holds. The case ``tests/cases/negative_spectrum/`` is written
+by its own ``generate.py`` in that folder. It holds, for every lane, rows
+whose level-3 re-decode must rank small negative spectrum values, and the
+errors run of the testbench sends it after the errors case.
 
 12. Spectrum Code Loss
 ======================

@@ -110,6 +110,10 @@ module gc_decoder_tb;
   int          expect_count;
   int          codeword_count;
 
+  logic [31:0] part_channel   [CHANNEL_CAPACITY];
+  logic [32:0] part_expect    [EXPECT_CAPACITY];
+  logic [31:0] part_codewords [LIBRARY_CAPACITY + 1];
+
   logic [31:0] library_rows       [LIBRARY_CAPACITY][ROWS];
   logic [31:0] library_status     [LIBRARY_CAPACITY];
   bit          library_has_status [LIBRARY_CAPACITY];
@@ -319,7 +323,7 @@ module gc_decoder_tb;
   function automatic string default_case(string test);
     case (test)
       "workload"     : return "workload";
-      "errors"       : return "errors";
+      "errors"       : return "errors,negative_spectrum";
       "config"       : return "config";
       "backpressure" : return "backpressure";
       "idle_single"  : return "idle_single";
@@ -369,30 +373,70 @@ module gc_decoder_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case();
+  // Each folder's channel words follow the previous folder's, so its header
+  // indices are moved by the words already loaded
+  task automatic append_case(string name);
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    int    words;
+    int    beats;
+    int    codewords;
+    folder = {"tests/cases/", name, "/"};
     if (!file_exists({folder, "channel.hex"}) || !file_exists({folder, "expect.hex"})
         || !file_exists({folder, "codewords.hex"})) begin
       fail({"case files missing in ", folder});
     end
 
     // Entries past a file's end keep their old contents, which are never read
-    $readmemh({folder, "channel.hex"}, channel_file);
-    $readmemh({folder, "expect.hex"}, expect_file);
-    $readmemh({folder, "codewords.hex"}, codeword_file);
-    channel_count  = int'(channel_file[0]);
-    expect_count   = int'(expect_file[0][31:0]);
-    codeword_count = int'(codeword_file[0]);
-    if (channel_count < 1 || channel_count >= CHANNEL_CAPACITY) begin
-      fail($sformatf("channel.hex count %0d out of range", channel_count));
+    $readmemh({folder, "channel.hex"}, part_channel);
+    $readmemh({folder, "expect.hex"}, part_expect);
+    $readmemh({folder, "codewords.hex"}, part_codewords);
+    words     = int'(part_channel[0]);
+    beats     = int'(part_expect[0][31:0]);
+    codewords = int'(part_codewords[0]);
+    if (words < 1 || channel_count + words >= CHANNEL_CAPACITY) begin
+      fail($sformatf("%s channel.hex count %0d out of range", name, words));
     end
-    if (expect_count < 1 || expect_count >= EXPECT_CAPACITY) begin
-      fail($sformatf("expect.hex count %0d out of range", expect_count));
+    if (beats < 1 || expect_count + beats >= EXPECT_CAPACITY) begin
+      fail($sformatf("%s expect.hex count %0d out of range", name, beats));
     end
-    if (codeword_count < 1 || codeword_count > LIBRARY_CAPACITY) begin
-      fail($sformatf("codewords.hex count %0d out of range", codeword_count));
+    if (codewords < 1 || codeword_count + codewords > LIBRARY_CAPACITY) begin
+      fail($sformatf("%s codewords.hex count %0d out of range", name, codewords));
     end
+
+    for (int index = 1; index <= words; index++) begin
+      channel_file[channel_count + index] = part_channel[index];
+    end
+    for (int index = 1; index <= beats; index++) begin
+      expect_file[expect_count + index] = part_expect[index];
+    end
+    for (int index = 1; index <= codewords; index++) begin
+      codeword_file[codeword_count + index] = part_codewords[index] + 32'(channel_count);
+    end
+    channel_count  = channel_count + words;
+    expect_count   = expect_count + beats;
+    codeword_count = codeword_count + codewords;
+  endtask
+
+  task automatic load_case();
+    string name;
+    channel_count  = 0;
+    expect_count   = 0;
+    codeword_count = 0;
+
+    // Folders separated by commas
+    name = "";
+    for (int index = 0; index <= case_name.len(); index++) begin
+      if (index == case_name.len() || case_name[index] == ",") begin
+        append_case(name);
+        name = "";
+      end else begin
+        name = {name, string'(case_name[index])};
+      end
+    end
+    channel_file[0]  = 32'(channel_count);
+    expect_file[0]   = 33'(expect_count);
+    codeword_file[0] = 32'(codeword_count);
+
     parse_case();
     $display("bench: case %s holds %0d channel words, %0d codewords, %0d beats",
              case_name, channel_count, codeword_count, expect_count);

@@ -217,7 +217,8 @@ kit under `$PDK_ROOT`.
 | `make check-rules` | Clock-trunk layer share, reserved-band occupancy and padding on the routed database |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
 | `make sram-margin` | SRAM read capture margin with scaled clock-to-output |
-| `python3 -m model.generate_cases` | Regenerates `tests/cases/` |
+| `python3 -m model.generate_cases` | Regenerates `tests/cases/` but `negative_spectrum` |
+| `python3 tests/cases/negative_spectrum/generate.py` | Regenerates `tests/cases/negative_spectrum/` |
 | `tests/xstate/run.sh` | Four-state reset simulation in Icarus |
 | `tests/scan/run.sh` | Scan shift simulation through all nine chains |
 
