@@ -118,6 +118,16 @@ set ring_strap_clearance 0.5
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
+
+# repair_design works on placement estimates and routing lengthens the
+# wires: run 15's final had 2,579 pins over the SDC's 0.5 ns at ss, 2,364
+# of them under 0.65 ns, and one SRAM output at 42.9 fF against 27.6 fF.
+# Slews and loads are repaired to these percentages under the limits. At a
+# slew margin of 30 the placement's repair strung chains of clkbuf_1 along
+# long wires (-5.04 ns on run 16's placement); 15 gave +0.549 ns there
+# against +0.611 ns without, for 931 buffers against 547.
+set repair_slew_margin  15
+set repair_cap_margin   20
 set tie_cell            sky130_fd_sc_hd__conb_1
 set dont_use            {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 

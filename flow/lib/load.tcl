@@ -49,7 +49,7 @@ proc write_stage {name} {
 # alone.
 proc repair_design_all_nets {} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
     set_case_analysis 0 [get_ports scan_mode]
 }
 
