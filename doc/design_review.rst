@@ -294,3 +294,46 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - Sign-off ``ir`` on run 14's final; sign-off's own IR script on that
        final with the join added in memory read 1.74% on VDD (no routing
        redone); not yet through a run.
+   * - 24
+     - The lane paths from the operand and control registers through the
+       butterfly's subtract choice missed setup at ss by 0.963 ns on run
+       14's final (624 endpoints), and the tree alone reached only
+       -0.041 ns, short of the +0.5 ns that routing takes.
+     - serious
+     - RTL change of zero cycles: fused pick after the adders, quantizer
+       without negation, add/subtract choice registered a step early (9
+       flops a lane), ``best_value`` copied a step later. 5,320 more
+       synthesized cells (+0.85% area).
+     - ``tests/unit/lane/run.sh``, ``tests/unit/lane/equiv.sh``, the bench
+       and the mutants; run 16: +0.611 ns after placement (run 15:
+       -0.084 ns).
+   * - 25
+     - The first routing's antenna nets were left to the ECO stage, which
+       has not finished a routing, so every final so far had 573 to 600
+       antenna nets.
+     - serious
+     - Antennas are repaired on the routed wires in the router's own
+       session, with up to two rounds of routing of the opened nets; the
+       first routing is saved apart since a trial round in a new session
+       stopped on signal 11 while writing its wires.
+     - Trial round on run 14's routing (2,370 diodes, 15,765 violations
+       down to 2); run 16.
+   * - 26
+     - ``repair_timing -hold`` stops with RSZ-0064 on a few endpoints: one
+       stayed at -0.045 ns on run 15's global routes and one scan input
+       missed by 0.032 ns at ff on run 14's final.
+     - moderate
+     - Each register data pin left under 0.02 ns of hold, with 1 ns of
+       setup to spare, gets a delay cell (``flow/lib/hold_mend.tcl``).
+     - Trial on run 15's global-route database at a 0.06 ns threshold
+       (ff hold +0.036 to +0.059 ns on placement parasitics); run 16.
+   * - 27
+     - ``repair_design`` last ran on placement estimates, and routing
+       lengthened the wires: run 15's final had 2,579 pins over the SDC's
+       0.5 ns slew at ss and one SRAM output over its load, though the
+       ``scan_mode`` net was repaired.
+     - moderate
+     - ``repair_design`` keeps 15% of slew and 20% of load in hand (30%
+       strung chains of clkbuf_1 on long wires).
+     - Placement trial on run 16's database (+0.549 ns against +0.611
+       ns); no routed run yet.

@@ -201,6 +201,30 @@ with placement estimates unless the row names global routes.
      - 0
      - 2 (router), 120 (kit deck), 573 antenna nets
      - 109,867 placed cells, 114.99 mW
+   * - 15, final, sign-off
+     - detailed routing (14 passes, clean) to the final; ``signoff run``
+     - -1.262
+     - -171.6
+     - -0.023 (ss), -0.097 (tt), -0.034 (ff)
+     - 0
+     - 0 (router), 0 (kit deck), 563 antenna nets
+     - 109,899 placed cells, 115.05 mW
+   * - 16, placement
+     - placement, lane RTL change
+     - +0.611
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,055,072 um2 cell area
+   * - 16, tree
+     - tree and repair
+     - -0.505
+     - not read
+     - +0.245 (ss), +0.076 (tt), +0.027 (ff)
+     - not run
+     - not run
+     - 159,017 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -208,5 +232,5 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
 ``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
-``15_supply_fixes.rst`` (started, no figures yet). Run 09 measured
+``15_supply_fixes.rst``, ``16_lane_paths.rst`` (routing not finished). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

@@ -10,7 +10,7 @@ an L-shaped outline with six SRAM macros, under the chip's manufacturability
 rules (met4 bands reserved for the chip, padding of scan and wide cells,
 clock trunks on met3 and met4).
 
-![Final layout, run 14 (routing taken straight to the final), written by the final stage](doc/figures/run14_final.png)
+![Final layout, run 15 (routing taken straight to the final), written by the final stage](doc/figures/run15_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
@@ -21,61 +21,63 @@ interface datasheet [doc/interface.rst](doc/interface.rst), the floorplan
 ## Status
 
 The design is **not signed off**. The sign-off figures below come from
-run 14, recorded in
-[runs/14_ring_joins_port_registers.rst](runs/14_ring_joins_port_registers.rst):
-the flow of commits `2da01df` (tree and global routing) and `b7e082a`,
-from a clean build folder, with its detailed routing taken straight to the
-final (`FINAL_SOURCE=5_2_route`, the default), so no ECO repair and no
-antenna repair is in them. `signoff run` ran on its GDS in both modes at
-all corners (SIGNOFF FAIL, 22 checks pass), on a copy of the final database
-whose nets were renamed apart from cells by the loop that
-`flow/lib/finish.tcl` now runs, since Yosys refused the netlist as written.
-Run 13's figures are in parentheses where they differ. Every figure
-through an SRAM rests on its typical-only view.
+run 15, recorded in [runs/15_supply_fixes.rst](runs/15_supply_fixes.rst):
+the RTL before the lane change and the flow of commit `25342ba`, from a
+clean build folder, with its detailed routing taken straight to the final
+(`FINAL_SOURCE=5_2_route`, the default), so no ECO repair and no antenna
+repair is in them. `signoff run` (1.6d) ran on its GDS in both modes at all
+corners with a scratch copy of the configuration that names run 15's build
+folder: SIGNOFF FAIL, 24 checks pass, with `antenna`, `electrical`,
+`slack` and `clocks` failing. `record` also fails there, since the scratch
+copy's name has no row in `runs/signoff.csv`; the figures were then
+recorded under the block's name. Run 14's figures are in parentheses where they differ.
+Every figure through an SRAM rests on its typical-only view.
 
-The ECO stages were rewritten in this session (useful skew, repair to a
-0.25 ns margin, every wire routed again from new global routes with
-antennas repaired on them, missing SRAM ring joins laid; commits `fa45922`
-to `1a5164d`). They were started on run 14's routing and have not written
-a routed database, so no ECO figure is signed off. Run 15
-([runs/15_supply_fixes.rst](runs/15_supply_fixes.rst)), a clean build with
-the supply and slew fixes of this session, was started and has no figures
-yet.
+Run 16 ([runs/16_lane_paths.rst](runs/16_lane_paths.rst)) builds the lane
+RTL change of commit `faa6afa` with the flow of commit `73da73c`. It gave
++0.611 ns of setup at ss after placement (run 15: -0.084 ns) and -0.505 ns
+after the tree's repair, on one endpoint (the next at +0.08 ns). Its
+global routing had 686 overflow, and its detailed routing was running
+when this was written, so it has no sign-off figures. The flow changes
+after it (commit `23b2f05`, repair margins) are in no run yet.
 
 The targets against the measured figures are given in the following table.
 
-| Target | Limit | Measured, run 14 final (run 13) |
+| Target | Limit | Measured, run 15 final (run 14) |
 |---|---|---|
-| Setup, ss_100C_1v60 | WNS >= 0 | -0.963 ns, 624 of 28,282 endpoints (-0.750 ns, 816) |
-| Hold, ss / tt / ff | WNS >= 0 | +0.069 / +0.040 / **-0.032** ns, 1 endpoint at ff (-0.154 / -0.116 / -0.051) |
-| Port register skew, `clk` | <= 0.5 ns | 0.246 ns (1.531 ns) |
-| Clock slew at tt | <= 150 ps | **327 ps** on 49 of 12,390 pins (355 ps on 33) |
-| Clock latency at ss | (issue target 3.5 ns) | 6.09 ns |
-| Slew and capacitance | Liberty and SDC | **2,618 slew pins** over at ss, most behind the `scan_mode` port buffer; capacitance passes (2,912 and 1) |
-| Port buffers | every input | pass (3 unbuffered) |
+| Setup, ss_100C_1v60 | WNS >= 0 | **-1.262 ns**, 648 of 28,282 endpoints, 171.6 ns in all (-0.963 ns, 624) |
+| Hold, ss / tt / ff | WNS >= 0 | **-0.023 / -0.097 / -0.034 ns**, 1 or 2 endpoints, all at the scan input of `u_bch.u_level3.held_k[0][13]` (+0.069 / +0.040 / -0.032) |
+| Port register skew, `clk` | <= 0.5 ns | 0.144 ns (0.246 ns) |
+| Clock slew at tt | <= 150 ps | **328 ps** on 55 of 12,390 pins (327 ps on 49) |
+| Clock latency at ss | (issue target 3.5 ns) | 6.06 ns mean at the port registers (6.09 ns) |
+| Slew and capacitance | Liberty and SDC | **2,579 slew pins** over at ss, 2,364 of them under 0.65 ns; **1 SRAM output** at 42.9 fF (2,618 pins, capacitance passed) |
+| Port buffers | every input | pass |
 | Throughput (`codeword_cycles`) | <= 1,600 cycles | 1,166 (sustained workload, 11 codewords back to back) |
 | Lone codeword latency | <= 1,929 cycles | 1,614 |
-| Coverage | 90% lines and branches | 100% lines, 99.84% branches |
+| Coverage | 90% lines and branches | pass |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% |
 | Equivalence, RTL match, gate-level bench | pass | pass |
-| Routing | 0 violations | **2** met4 spacing on `dec1_rdata[24]` (0) |
-| DRC, the kit's KLayout deck | 0 | **120**: 119 from seven crowded ring strap via stacks on VDD, 1 met4 spacing (not finished on run 13) |
-| Antennas | 0 | **573 nets** (600) |
-| LVS | pass | pass (each supply 7 pieces) |
-| Power grid in one piece | pass | pass (7 pieces a supply) |
-| Static IR drop | <= 3% | **VDD 4.07%** (73.3 mV) in `u_spectrum0.u_sram`; VSS passes (did not run) |
-| Power at the workload | | 115.0 mW, sign-off's figure |
+| Routing | 0 violations | pass, clean after 14 passes (2 met4 spacing) |
+| DRC, the kit's KLayout deck | 0 | pass, 0 (120); density not checked by sign-off |
+| Antennas | 0 | **563 nets** (573) |
+| LVS | pass | pass |
+| Power grid in one piece | pass | pass |
+| Static IR drop | <= 3% | pass, VDD 1.74% (31.3 mV) in `u_spectrum0.u_sram`, VSS 1.39% (VDD 4.07%) |
+| Power at the workload | | 115.0 mW, sign-off's figure, 20.7 mW of it clock |
 | Die area (bounding box) | goal at freeze | 6,377,236 um2 |
 | Scan shift, 9 chains | pass | pass, 1,653 cycles (`make scan-final`, run 13) |
 | Scan share | full scan | 12,366 of 12,390 flops on chains, 24 synchronizer flops off (`make scan-report`, run 13) |
 | Clock gating | | 92.1% of registers behind a gate; clock power at tt 33.71 mW, 109.05 mW with every enable on (`make gating-report`, run 13) |
 | Four-state reset check | pass | pass, and fails on three broken copies (`make negative-xstate`) |
 | SRAM capture margin | >= 0 | pass, worst hold 0.487 ns, worst setup 0.796 ns (`make sram-margin-final`, run 13) |
-| Trunk share, bands, padding | 90%, 0, all | **89.1%** of 144.6 mm (met1 3.6 mm, met2 12.2 mm), 0, all 20,745 (`scripts/check_rules.py` on run 14's final; run 13: 87.8%) |
+| Trunk share, bands, padding | 90%, 0, all | **89.1%** of 144.6 mm, 0, all 20,745 (`scripts/check_rules.py` on run 14's final; not run on run 15's) |
 
-The bench, coverage and mutant figures come from run 14's sign-off (bench
-of commit `b59e314`). The project's own reports marked run 13 were not run
-again on run 14's final.
+The bench, coverage and mutant figures come from run 15's sign-off, on
+the RTL before the lane change. On the RTL of commit `ef1b894` the bench
+passes with the same `codeword_cycles` and latency, and the mutants of the
+same draw were run with 28 of 30 caught and 95% of control
+(`signoff run --only lock,design,bench,mutants`). The project's own
+reports marked run 13 were not run again on run 14's or run 15's final.
 
 ## Closed and open
 
@@ -99,7 +101,14 @@ Closed:
   checks pass on run 14's final. `make check-supply` and `make check-ir`,
   the project's own checks while sign-off could not judge the pieces, are
   retired: sign-off's `ir` check now runs on the routed final with the
-  chip's feed points (VDD is still over its limit, see Open).
+  chip's feed points.
+- Static IR drop (from run 15): with every SRAM ring side joined, sign-off's
+  `ir` check passes on run 15's final (run 14: VDD 4.07%).
+- Lane setup paths in the RTL (commit `faa6afa`): four zero-cycle changes
+  to the butterfly, the quantizer and the lane's choice and best-value
+  registers, proved equal to the earlier butterfly and quantizer by
+  `tests/unit/lane/equiv.sh` and passed by the lane unit benches, the bench
+  and the mutants (run 16's record).
 - Port registers (from run 14): after the tree each is brought within
   0.1 ns of the registers' mean arrival at ss by a delay cell or an earlier
   net of its own gated domain; every input is buffered and the buffers are
@@ -115,59 +124,57 @@ Closed:
   13.1 of the specification.
 
 Open:
-- Setup. Run 14's final misses by 0.963 ns at ss in sign-off, 624
-  endpoints, in lane paths whose capture clock arrives up to 1 ns before
-  the launch clock; the flow's own extraction read 0.773 ns. Run 14's tree
-  reached -0.041 ns after repair, so the tree alone does not give the
-  +0.5 ns that routing takes. The RTL change to the lane paths has not
-  been made. A register inside the one-cycle loop through `work_value`
-  would add cycles to every row step, and level 2 has none to spare. A
-  reading of the 624 endpoints (run 14's record) finds the worst paths
-  joining parts of the butterfly that no one operation uses together, and
-  proposes zero-cycle changes to it; none is made or measured yet.
-- The ECO stages, rewritten in this session, have not written a routed
-  database. On run 14's routing the repair stage gave 875 registers a later
-  clock (useful skew, `flow/lib/useful_skew.tcl`), then reached +0.119 ns
-  of setup at ss and +0.050 ns of hold at ss, tt and ff on the flow's
-  extraction, with 228 hold buffers. Every wire is then removed and the
-  block routed globally again, with antennas repaired on those routes,
-  since the incremental routing of run 13's ECO did not converge (five
-  runs stopped on pins without access points; the last ended its first
-  pass with 529,207 violations). The whole block's global routing took
-  10.5 minutes with 536 overflow passed to the detailed router; the
-  antenna repair on its routes found 1,010 violations and placed 342
-  jumpers and 1,943 diodes in its first pass, whose global rerouting of
-  5,174 nets was still running 32 minutes later, when this was written.
-  The repaired database and its routing had not been written.
-  `FINAL_SOURCE` stays `5_2_route`.
-- Hold at ff: -0.032 ns on one scan input path on run 14's final.
-- Slew: 2,618 pins over 0.5 ns at ss on run 14's final, most behind the
-  `scan_mode` port buffer, whose net the tree stage's repair does not see
-  under `scan_mode`'s case analysis. The ECO stage repairs it with the
-  case lifted (779 slew violations mended before its routing); the buffer
-  trees at placement that the closure issue asks for are not built.
-- Clock slew at tt: 327 ps on 49 of 12,390 clock pins on run 14's final.
-- Antennas: 573 nets on run 14's final, which had no antenna repair.
-- IR drop on VDD: 4.07% against 3% on run 14's final, inside
-  `u_spectrum0.u_sram` at the block's lower-left corner; VSS 1.39%. The
-  ring's right VDD side was left unjoined by a 1.0 um clearance to the VSS
-  strap above it (0.80 um away). The clearance is now 0.5 um, which joins
-  it; sign-off's IR script, run on run 14's final with that join added in
-  memory, read 1.74%. No run has been made with it yet.
-- DRC: 119 shapes from seven ring strap via stacks that stood 0.91 um
-  beside the grid's own on VDD beside `u_llr1` (the power grid stage now
-  leaves them out and the ECO stage removes them, not yet through
-  sign-off), and the router's met4 spacing spot on `dec1_rdata[24]`.
+- Setup. Run 15's final misses by 1.262 ns at ss in sign-off, 648
+  endpoints, worst in the lane paths to `best_value`; run 14's missed by
+  0.963 ns. The lane RTL change of run 16 (commit `faa6afa`, zero
+  cycles) took setup after placement from -0.084 to +0.611 ns for 5,320
+  more synthesized cells (+0.85% area); after its tree's repair one
+  endpoint in the BCH unit misses by 0.505 ns, with 2.5 ns of skew between
+  registers of `u_bch_gate` and of one of its clones, and the next meets
+  by 0.08 ns. Run 16 has no routed figures yet. The tree balances each
+  gate's subtree apart from its clones, which no fix addresses yet.
+- The ECO stages have not written a routed database. On run 14's routing
+  the repair stage gave 875 registers a later clock (useful skew,
+  `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
+  +0.050 ns of hold at ss, tt and ff on the flow's extraction, with 228
+  hold buffers. Its reroute of every wire, with antennas repaired on new
+  global routes, was stopped at the session's end while the antenna
+  repair's global rerouting of 5,174 nets was still running after 32
+  minutes. `FINAL_SOURCE` stays `5_2_route`.
+- Hold: 1 or 2 endpoints at each corner on run 15's final, all into the
+  scan input of `u_bch.u_level3.held_k[0][13]` (worst -0.097 ns at tt).
+  From commit `82ead41` the global route stage and the ECO stage give each
+  register data pin that `repair_timing` leaves under 0.02 ns a delay
+  cell (`flow/lib/hold_mend.tcl`); no routed run has it yet.
+- Slew: 2,579 pins over 0.5 ns at ss on run 15's final, nearly all under
+  0.65 ns, where routed wires carry more than the placement estimates of
+  the last `repair_design`. One SRAM output (`u_decision0.u_sram/dout0[29]`)
+  carries 42.9 fF against 27.6 fF on the wire to its capture flop. From
+  commit `23b2f05` `repair_design` keeps 15% of slew and 20% of load in
+  hand; no run has it yet.
+- Clock slew at tt: 328 ps on 55 of 12,390 clock pins on run 15's final,
+  worst on `u_input.u_write_pipeline.wdata_stage[0][56]_reg`, which on run
+  14 hung 683 um from the repeater of the clock wire that drives it. The
+  tree stage's slew target is 180 ps at ss from commit `82ead41` (220 ps
+  before); run 16 has it, with no routed figure yet.
+- Antennas: 563 nets on run 15's final, which had no antenna repair. From
+  commit `82ead41` detailed routing repairs antennas on its own wires in
+  up to two rounds. A trial round on run 14's routing, read back in a new
+  session, placed 2,370 diodes and routed the opened nets from 15,765
+  violations down to 2 in 1 hour 56 minutes at 4 threads, then stopped on
+  signal 11 while writing its wires; the first routing is now saved apart
+  before the rounds. Run 16 has it.
 - Trunk share on met3 and met4: 89.1% on run 14's final (87.8% on run 13)
   against 90%. On run 13, about
   11.6 mm of the 17.3 mm on met1 and met2 is pin access at the tree
   buffers, and about 3 mm crosses the met4 bands on met2. The trunk rule
   of run 14 gives the trunks met3 and met4 first, but with the 600 um tree
   its guides are 95.9% on met3 and met4, about as before.
-- Detailed routing of this block takes hours: run 13's first routing was
-  clean after 28 passes and 3 hours 17 minutes, mostly on met1 shorts.
-- Size: 80,726 cells against the planned 36,000 (lanes about 3,980 cells
-  each, the BCH unit about 18,300).
+- Detailed routing of this block takes hours: run 15's was clean after 14
+  passes in 2 hours 37 minutes at 8 threads (run 13: 28 passes, 3 hours
+  17 minutes).
+- Size: 86,052 synthesized cells with the lane change (80,726 before)
+  against the planned 36,000.
 - Hand-off views (`make views`, checked by `make check-views` on run 13's
   final; not yet written from run 14's). The Liberty models carry no on-chip variation derate, so against
   sign-off's conditions they are optimistic by up to 0.64 ns at ss (0.35 at
