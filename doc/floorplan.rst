@@ -18,7 +18,10 @@ and macros fill 46% of the L-shaped core, as OpenROAD's floorplan
 initialization counts it. The die is drawn as a six-vertex polygon, and the
 rows are cut to the L shape, so no row or cell lies in the notch.
 
-The outline is frozen at RTL freeze in ``flow/gc_decoder/setup.tcl``. It
+The outline is frozen at RTL freeze in ``flow/gc_decoder/setup.tcl``. An
+RTL change after freeze raises the utilization at the floorplan instead of
+the outline, and ``make check-floorplan`` allows up to 2 points above 46%
+for it (47.03% after the lane path change of commit ``faa6afa``). It
 was derived from the netlist of commit ``f2385c3`` (``make floorplan``, 14
 lanes, clock gates from 32 flops), as given in the following table.
 
