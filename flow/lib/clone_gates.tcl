@@ -16,6 +16,17 @@
 # gate then takes clock_gate_cell, whose drive suits the subtree root it
 # feeds.
 #
+# Each gate and copy then sits at the centre of all its loads, strays
+# included, and a gate that is not split moves to the centre of its loads
+# too. Gates inside another gate's domain are placed first, so that the
+# outer gate bins them where they end up. On run 16's placement the gates
+# were placed where global placement left them or at the centre of their
+# first bin: 68 of 195 lay over 150 um from the centre of their loads (the
+# worst 888 um), and gates that an outer gate had binned were moved after
+# it. After the tree their output nets spanned up to 1.5 mm, with up to
+# 1.58 ns of slew at ss, and on run 15's final one such net (274 fF)
+# put 1.49 ns of skew into the worst setup path.
+#
 # Used by cts.tcl, with block and units set.
 
 proc gate_loads {gate} {
@@ -38,6 +49,54 @@ proc iterm_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centre_of_loads {loads} {
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        incr sx $x
+        incr sy $y
+    }
+    list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+}
+
+proc is_clock_gate {inst} {
+    regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Gates ordered so that every gate comes after the gates that it drives
+proc gates_inner_first {gates} {
+    set ordered {}
+    set done [dict create]
+    set left $gates
+    while {[llength $left]} {
+        set next {}
+        foreach gate $left {
+            set ready 1
+            foreach iterm [lindex [gate_loads $gate] 1] {
+                set load [$iterm getInst]
+                if {[is_clock_gate $load] && ![dict exists $done [$load getName]] && $load ne $gate} {
+                    set ready 0
+                    break
+                }
+            }
+            if {$ready} {
+                lappend ordered $gate
+            } else {
+                lappend next $gate
+            }
+        }
+        if {[llength $next] == [llength $left]} {
+            utl::error FLW 73 "Clock gates drive each other in a loop: [[lindex $next 0] getName]."
+        }
+        foreach gate $ordered {
+            dict set done [$gate getName] 1
+        }
+        set left $next
+    }
+    return $ordered
+}
+
 proc clone_clock_gates {} {
     set block $::block
     set units $::units
@@ -49,10 +108,12 @@ proc clone_clock_gates {} {
 
     set gates {}
     foreach inst [$block getInsts] {
-        if {[regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
+        if {[is_clock_gate $inst]} {
             lappend gates $inst
         }
     }
+    set gates [gates_inner_first $gates]
+    set moved 0
 
     set copies 0
     set index  0
@@ -60,7 +121,13 @@ proc clone_clock_gates {} {
         incr index
         lassign [gate_loads $gate] net loads
         $gate swapMaster $cell
-        if {$net eq "NULL" || [llength $loads] < 2 * $::clock_gate_min_sinks} {
+        if {$net eq "NULL" || ![llength $loads]} {
+            continue
+        }
+        if {[llength $loads] < 2 * $::clock_gate_min_sinks} {
+            $gate setLocation {*}[centre_of_loads $loads]
+            $gate setPlacementStatus PLACED
+            incr moved
             continue
         }
 
@@ -80,6 +147,9 @@ proc clone_clock_gates {} {
             }
         }
         if {[llength $groups] < 2} {
+            $gate setLocation {*}[centre_of_loads $loads]
+            $gate setPlacementStatus PLACED
+            incr moved
             continue
         }
 
@@ -110,16 +180,17 @@ proc clone_clock_gates {} {
             lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
         }
 
-        # The first group stays on the original gate, which moves to its
-        # centre; each other group gets a copy
+        # The first group stays on the original gate, which moves to the
+        # centre of the group, strays included; each other group gets a copy
         set clk  [[$gate findITerm CLK] getNet]
         set en   [[$gate findITerm GATE] getNet]
         set sce  [[$gate findITerm SCE] getNet]
         for {set g 0} {$g < [llength $groups]} {incr g} {
-            lassign [lindex $centres $g] cx cy
+            lassign [centre_of_loads [lindex $groups $g]] cx cy
             if {$g == 0} {
                 $gate setLocation $cx $cy
                 $gate setPlacementStatus PLACED
+                incr moved
                 continue
             }
             set copy [odb::dbInst_create $block $cell clkgate_copy_${index}_$g]
@@ -138,5 +209,5 @@ proc clone_clock_gates {} {
             incr copies
         }
     }
-    utl::report "Clock gates: [llength $gates] sized to $::clock_gate_cell, $copies copies added."
+    utl::report "Clock gates: [llength $gates] sized to $::clock_gate_cell, $copies copies added, $moved gates moved to their loads."
 }
