@@ -171,9 +171,17 @@ cut.
 Each clock gets a tree from its port, built by ``flow/lib/cts.tcl`` with
 clkbuf_4, clkbuf_8 and clkbuf_16 in clusters of up to 24 sinks within 60 um.
 The tree builder treats clock gates as macros and balances them against the
-registers with delay buffers, so the core clock reaches its registers 7 to
-9 ns after the port at ss_100C_1v60. Port budgets count from the registers'
+registers with delay buffers, so the core clock reaches its registers 6 to
+8 ns after the port at ss_100C_1v60. Port budgets count from the registers'
 mean arrival, read from the built tree.
+
+Ahead of the tree every clock gate, and every copy made where a gate's
+registers lie in several regions, is placed at the centre of its loads. The
+tree as built is saved as ``4_1_tree.odb``. ``flow/lib/cts_repair.tcl`` then
+brings each gate whose registers' mean arrival lies over 0.2 ns from the
+clock's mean at ss back toward it, by moving the gate's clock pin up the
+tree or by a delay cell on it, before the port registers are balanced and
+timing is repaired.
 
 The SRAM clock pins are taken off the net before the tree, because the tree
 builder would give the macros a tree of their own. Each pin then gets a

@@ -49,6 +49,13 @@ set clock_gate_cell      sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_bin_um    400
 set clock_gate_min_sinks 16
 
+# After the tree each gate whose registers' mean clock arrival lies beyond
+# this tolerance from the clock's mean at ss is moved up the tree or given a
+# delay cell (gate_balance.tcl), in up to this many passes. The delay cells
+# are those under Port registers.
+set clock_gate_tolerance_ns 0.20
+set clock_gate_passes       6
+
 # Each SRAM clock pin gets a buffer of its own on the register tree
 set sram_clock_buffer   sky130_fd_sc_hd__clkbuf_8
 set sram_clock_offset   6.0
