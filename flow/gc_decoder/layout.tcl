@@ -56,6 +56,12 @@ set clock_gate_min_sinks 16
 set clock_gate_tolerance_ns 0.20
 set clock_gate_passes       6
 
+# Tree cells on clock nets without a register that have two or more pins in
+# one reserved band move this far outside the band's nearest edge
+# (band_clocks.tcl), in up to this many passes
+set band_clock_passes       3
+set band_clock_clearance_um 2.0
+
 # Each SRAM clock pin gets a buffer of its own on the register tree
 set sram_clock_buffer   sky130_fd_sc_hd__clkbuf_8
 set sram_clock_offset   6.0

@@ -12,6 +12,14 @@ source $rules_dir/padding.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clone_gates.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock cells in the bands
+# ----------------------------------------------------------------------------
+
+source $rules_dir/bands.tcl
+source [file join [file dirname [info script]] band_clocks.tcl]
+move_clock_cells_out_of_bands $band_clock_passes $band_clock_clearance_um
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -37,6 +45,11 @@ estimate_parasitics -placement
 # keeps the reference register chosen above. Later stages and sign-off
 # choose their own.
 balance_port_registers
+
+# Taps that the balancing placed beside drivers inside a band go out again.
+# On run 17 16 clock nets, most of them such taps, still crossed the bands
+# on met4 in global routing after the first move.
+move_clock_cells_out_of_bands $band_clock_passes $band_clock_clearance_um
 
 # Inputs get a buffer at the pin, which repair_timing then keeps
 buffer_input_ports
