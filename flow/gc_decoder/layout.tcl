@@ -117,13 +117,15 @@ set congestion_passes   30
 set allow_congestion    1
 
 set diode_cell          sky130_fd_sc_hd__diode_2
-set antenna_passes      5
+set antenna_passes      2
 set antenna_margin      30
 
-# Diodes go in after detailed routing only. At global routing the first
-# round placed 2,008 diodes and its reroute of 32,796 nets was still running
-# after 15 minutes.
-set antenna_repair_at_global_route 0
+# Diodes go in on the global routes, so that the first detailed routing
+# lays their nets with the rest. A round on the routed block costs a
+# routing of the opened nets (1 h 56 min at 4 threads on run 14), against
+# a global reroute of the repaired nets here, which on run 6's global
+# routes was still running after 15 minutes for 2,008 diodes.
+set antenna_repair_at_global_route 1
 
 # The first routing stops after 32 passes. On run 12 it had 4 violations
 # left after 30 and needed 64 to clear the last met1 short, about four
@@ -139,8 +141,9 @@ set eco_route_end_passes 40
 # the whole first routing, and reached 2 after 1 h 56 min at 4 threads. That
 # trial ran in a new session and stopped on signal 11 while writing the
 # wires back (odb::dbWireEncoder::newPath), so the first routing is saved
-# apart before the rounds.
-set route_antenna_rounds 2
+# apart before the rounds. With diodes from the global routes one round
+# takes what the detailed wires break anew.
+set route_antenna_rounds 1
 
 # Antenna repair and rerouting rounds in the ECO stage after its routing.
 # Each costs a routing of at least three full passes (about 20 minutes a

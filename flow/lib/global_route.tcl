@@ -72,10 +72,32 @@ for {set level $bottom} {$level <= $top} {incr level} {
     $layer_rule setWidth   [$layer getWidth]
     $layer_rule setSpacing [$layer getSpacing]
 }
+
+# A trunk with two or more pins inside one reserved band has no vertical
+# layer there (see band_clocks.tcl) and overflows whatever its rule. The
+# router takes the rule off one congested net per round of passes and
+# starts again, which on run 17 ran five rounds of 30 passes for such
+# nets, so they get no rule.
+source $rules_dir/bands.tcl
+set units [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] band_clocks.tcl]
+set band_trunks 0
 foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
+    set inside [dict create]
+    foreach iterm [$net getITerms] {
+        set index [band_index [$iterm getInst]]
+        if {$index >= 0} {
+            dict incr inside $index
+        }
+    }
+    if {[llength $inside] && [tcl::mathfunc::max {*}[dict values $inside]] >= 2} {
+        incr band_trunks
+    } else {
+        $net setNonDefaultRule $trunk_rule
+    }
 }
-utl::report "Track rule put on [llength $trunk_nets] trunk nets."
+utl::report "Track rule put on [expr {[llength $trunk_nets] - $band_trunks}] trunk nets, $band_trunks across a band left without."
+
 
 set_routing_layers \
     -signal [join $signal_layers -] \
@@ -156,10 +178,21 @@ report_corner_slack $report_file
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The input ports' nets are dont_touch against repair_timing, which would
+# also stop the repair from giving them a diode (ODB-0373). The repair
+# clears the router's allow-congestion setting unless it is given again.
 if {$antenna_repair_at_global_route} {
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+    set before [llength [$block getInsts]]
     repair_antennas $diode_cell \
         -iterations $antenna_passes \
-        -ratio_margin $antenna_margin
+        -ratio_margin $antenna_margin \
+        {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+    utl::report "Antenna repair on the global routes: [expr {[llength [$block getInsts]] - $before}] diodes"
 }
 global_connect
 check_placement -verbose
