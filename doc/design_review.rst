@@ -337,3 +337,33 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        strung chains of clkbuf_1 on long wires).
      - Placement trial on run 16's database (+0.549 ns against +0.611
        ns); no routed run yet.
+   * - 28
+     - Clock gates sat where global placement left them or at the centre of
+       their first bin: 68 of 195 lay over 150 um from their loads, and
+       their output nets spanned up to 1.5 mm with up to 1.58 ns of slew at
+       ss.
+     - serious
+     - Every gate and copy is placed at the centre of all its loads, inner
+       gates first (``flow/lib/clone_gates.tcl``).
+     - Tree stage on run 16's placement: -0.388 ns of setup after repair
+       (-0.505 ns before); run 17.
+   * - 29
+     - The tree builder balances each gate's subtree apart, and the
+       repeaters and slew splits after it shift the latencies: registers of
+       ``u_bch_gate`` were clocked 2.4 ns after those of its copy.
+     - serious
+     - After the tree each gate whose registers' mean arrival lies over
+       0.2 ns from the clock's mean is moved up the tree or delayed
+       (``flow/lib/gate_balance.tcl``).
+     - Run 17's tree: setup after repair +0.002 ns against -0.388 ns with
+       the balance off; 40 to 50 gates stay over the tolerance.
+   * - 30
+     - Register-free clock nets keep to met3 and met4, and a net with two or
+       more pins inside one reserved band has no vertical layer there: 78
+       such nets on run 17's tree gave most of the met4 overflow of runs 16
+       and 17.
+     - serious
+     - The tree's cells on such nets move just outside the nearest band
+       edge (``flow/lib/band_clocks.tcl``).
+     - Scratch global routing of 3 passes on run 17's tree: met4 overflow
+       118 against 679; run 17's global routing.

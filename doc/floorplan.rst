@@ -21,7 +21,9 @@ rows are cut to the L shape, so no row or cell lies in the notch.
 The outline is frozen at RTL freeze in ``flow/gc_decoder/setup.tcl``. An
 RTL change after freeze raises the utilization at the floorplan instead of
 the outline, and ``make check-floorplan`` allows up to 2 points above 46%
-for it (47.03% after the lane path change of commit ``faa6afa``). It
+for it (47.03% after the lane path change of commit ``faa6afa``). On a
+copy of run 17's outline settings with the synthesized cell area raised to
+828,000 um2 the check reported 50.23% and failed, as it must. The outline
 was derived from the netlist of commit ``f2385c3`` (``make floorplan``, 14
 lanes, clock gates from 32 flops), as given in the following table.
 
@@ -181,7 +183,11 @@ tree as built is saved as ``4_1_tree.odb``. ``flow/lib/cts_repair.tcl`` then
 brings each gate whose registers' mean arrival lies over 0.2 ns from the
 clock's mean at ss back toward it, by moving the gate's clock pin up the
 tree or by a delay cell on it, before the port registers are balanced and
-timing is repaired.
+timing is repaired. Tree cells on clock nets that drive no register are
+first moved just outside the nearest reserved band when two or more pins
+of such a net lie in one band, because those nets keep to met3 and met4 and
+the band leaves them no vertical layer. Such a net left in a band after
+that gets no trunk rule in global routing.
 
 The SRAM clock pins are taken off the net before the tree, because the tree
 builder would give the macros a tree of their own. Each pin then gets a

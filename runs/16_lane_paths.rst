@@ -132,7 +132,8 @@ ran for over 1 hour 30 minutes. A stack trace of the running process
 showed ``repair_timing -hold`` rerouting the dirty nets through FastRoute's
 maze router for each hold buffer (``RepairHold::makeHoldDelay`` to
 ``GlobalRouter::updateDirtyRoutes``), which the overflow makes slow. The
-stage had not ended when this record was written.
+stage was stopped at the session's end, so run 16 has no routed database.
+Run 17 found where the overflow lies (``17_gate_balance.rst``).
 
 Open
 ====

@@ -225,6 +225,22 @@ with placement estimates unless the row names global routes.
      - not run
      - not run
      - 159,017 instances
+   * - 17, placement
+     - placement, repair margins
+     - +0.549
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,061,040 um2 cell area
+   * - 17, tree
+     - tree, band move, gate balance and repair
+     - +0.038
+     - not read
+     - +0.129 (ss), +0.062 (tt), +0.022 (ff)
+     - not run
+     - not run
+     - 159,093 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -232,5 +248,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``08_global_route_layers.rst``, ``09_lane_mapping.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
 ``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
-``15_supply_fixes.rst``, ``16_lane_paths.rst`` (routing not finished). Run 09 measured
+``15_supply_fixes.rst``, ``16_lane_paths.rst`` (not routed),
+``17_gate_balance.rst`` (open). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.
