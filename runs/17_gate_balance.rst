@@ -105,9 +105,38 @@ most of them taps that the gate and port balance placed beside drivers in
 a band after the move. The move is now made again after the port
 registers, which no run has yet.
 
+Run 17's own global routing was stopped after five rounds of 30 congestion
+passes, in each of which the router took the track rule off one congested
+trunk and started again. The trunks named were at the notch corner
+(``clknet_split_145``, ``delaynet_98_clk``, ``clknet_split_133``,
+``clknet_1_1_0_clk_regs`` and ``clknet_0_clknet_gate_copy_26_1``), where
+the strip above ``u_decision1`` and the short leg's edge carry the data
+between the two legs; the scratch routing had most of its met1 to met3
+overflow there. It was run again with commit ``898988f``, which gives no
+track rule to trunks across a band (7 nets) and repairs antennas on the
+global routes. That routing was still in its third round when this record
+was written, again on the notch-corner trunks.
+
+Incremental ECO trial
+=====================
+
+Beside run 17, the ECO stage ran in its incremental mode
+(``eco_reroute_all`` 0) on run 15's routing in a scratch folder, at 6
+threads. The repair reached +0.152 ns of setup at ss and +0.231, +0.082
+and +0.050 ns of hold at ss, tt and ff on the flow's extraction (before:
+-1.033 ns, and -0.126 and -0.167 ns of hold at tt and ff), with 957
+useful-skew delay cells, and opened 9,547 nets. Detailed legalization
+moved new cells up to 328 um. The routing stopped on pins without access
+points (DRT-1231) in each of its four attempts, on other pins each time
+(19 in all). The fourth attempt's first pass stood at 994,935 violations
+at 90% of the block when it stopped, against 76,148 for run 15's whole
+first routing, so the incremental mode does not converge at this size of
+change.
+
 Open
 ====
 
-- Global routing of run 17 and its hold and antenna repair.
+- Global routing of run 17 and its hold and antenna repair. The
+  notch-corner trunks cost a round of congestion passes each.
 - Detailed routing and sign-off.
 - The gate balance leaves 40 to 50 gates over its tolerance.

@@ -33,13 +33,29 @@ copy's name has no row in `runs/signoff.csv`; the figures were then
 recorded under the block's name. Run 14's figures are in parentheses where they differ.
 Every figure through an SRAM rests on its typical-only view.
 
-Run 16 ([runs/16_lane_paths.rst](runs/16_lane_paths.rst)) builds the lane
-RTL change of commit `faa6afa` with the flow of commit `73da73c`. It gave
-+0.611 ns of setup at ss after placement (run 15: -0.084 ns) and -0.505 ns
-after the tree's repair, on one endpoint (the next at +0.08 ns). Its
-global routing had 686 overflow, and its detailed routing was running
-when this was written, so it has no sign-off figures. The flow changes
-after it (commit `23b2f05`, repair margins) are in no run yet.
+Run 16 ([runs/16_lane_paths.rst](runs/16_lane_paths.rst)) built the lane
+RTL change of commit `faa6afa` with the flow of commit `73da73c`: +0.611 ns
+of setup at ss after placement (run 15: -0.084 ns) and -0.505 ns after the
+tree's repair, on one endpoint. Its global routing left 686 overflow and
+the hold repair on it was stopped at the session's end, so it has no
+routed database.
+
+Run 17 ([runs/17_gate_balance.rst](runs/17_gate_balance.rst)) builds the
+same RTL from a clean build folder with the flow of commit `827ecdc`, the
+tree-stage changes of commits `2109358`, `6701d60` and `3784c4d` (the
+band move before the gate balance only) and the global-route changes of
+commit `898988f`. Every clock gate now sits at the
+centre of its loads, each gate's registers are brought to the clock's mean
+arrival after the tree, and the tree's cells on register-free clock nets
+leave the reserved bands, whose met4 blockage had given runs 16 and 17
+most of their met4 overflow. Setup at ss after the tree's repair is
++0.038 ns (run 16: -0.505 ns), with hold at +0.129, +0.062 and +0.022 ns at
+ss, tt and ff. A scratch global routing of 3 passes on that tree cut the
+met4 overflow from 679 to 118. Run 17's own global routing, with antennas
+now repaired on the global routes, was still in its third round of 30
+congestion passes when this was written: the router takes the track rule
+off one congested trunk at the notch corner per round and starts again.
+Run 17 has no routed figures.
 
 The targets against the measured figures are given in the following table.
 
@@ -126,13 +142,13 @@ Closed:
 Open:
 - Setup. Run 15's final misses by 1.262 ns at ss in sign-off, 648
   endpoints, worst in the lane paths to `best_value`; run 14's missed by
-  0.963 ns. The lane RTL change of run 16 (commit `faa6afa`, zero
-  cycles) took setup after placement from -0.084 to +0.611 ns for 5,320
-  more synthesized cells (+0.85% area); after its tree's repair one
-  endpoint in the BCH unit misses by 0.505 ns, with 2.5 ns of skew between
-  registers of `u_bch_gate` and of one of its clones, and the next meets
-  by 0.08 ns. Run 16 has no routed figures yet. The tree balances each
-  gate's subtree apart from its clones, which no fix addresses yet.
+  0.963 ns. The lane RTL change (commit `faa6afa`, zero cycles) took setup
+  after placement from -0.084 to +0.611 ns for 5,320 more synthesized
+  cells (+0.85% area). With the clock gates at their loads and balanced
+  (run 17) the tree stage meets setup at ss by 0.038 ns on placement
+  estimates, short of the +0.5 ns that routing took from run 15. The gate
+  balance leaves 40 to 50 gates over its 0.2 ns tolerance. No run with
+  these changes is routed yet.
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -141,6 +157,14 @@ Open:
   global routes, was stopped at the session's end while the antenna
   repair's global rerouting of 5,174 nets was still running after 32
   minutes. `FINAL_SOURCE` stays `5_2_route`.
+  A trial of the incremental stage (`eco_reroute_all` 0) on run 15's
+  routing, in a scratch folder, repaired to +0.152 ns of setup at ss and
+  +0.050 ns of hold at ff on the flow's extraction and opened 9,547 nets;
+  its routing stopped three times on pins without access points
+  (DRT-1231), each time on other pins (19 in all). The fourth attempt's
+  first pass stood at 994,935 violations at 90% of the block before it
+  stopped the same way, so the incremental stage does not converge at
+  this size of change.
 - Hold: 1 or 2 endpoints at each corner on run 15's final, all into the
   scan input of `u_bch.u_level3.held_k[0][13]` (worst -0.097 ns at tt).
   From commit `82ead41` the global route stage and the ECO stage give each
