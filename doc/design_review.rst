@@ -367,3 +367,42 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        edge (``flow/lib/band_clocks.tcl``).
      - Scratch global routing of 3 passes on run 17's tree: met4 overflow
        118 against 679; run 17's global routing.
+   * - 31
+     - Global routing takes a non-default rule off one congested net per
+       round of its congestion passes and starts the passes again
+       (GRT-0273). The trunk rule of run 14 made run 17's routing take
+       one notch-corner trunk per round of 30 passes, six rounds in 80
+       minutes without an end.
+     - serious
+     - No net has a non-default rule in global routing; the trunks keep
+       the clock layers. The rule had not raised the trunks' met3 and
+       met4 guide share (95.9% against 95.7% without it, run 14).
+     - Run 17's global routing: one round.
+   * - 32
+     - Most of the global routing overflow lies where the legs meet, over
+       the notch and the upper decision macro's edge, at gcells of no
+       capacity that no pass clears. The congestion passes ripped up and
+       detoured the nets around it, clock nets among them.
+     - serious
+     - Three congestion passes; the rest is left to the detailed router.
+     - Scratch routings of run 17's tree at 3, 10 and 30 passes: hold at
+       ss +0.028, -0.598 and -0.517 ns, setup at ss -1.108, -1.262 and
+       -1.570 ns, overflow 1,383, 521 and 408.
+   * - 33
+     - With overflow in the routes, every buffer that the resizer or
+       ``insert_buffer`` adds on global-route parasitics reroutes the nets
+       near every congested gcell (``FastRouteCore::getCongestionNets``):
+       the hold repair at global routing made no pass in 12 minutes.
+     - serious
+     - At global routing each register data pin under the hold margin
+       gets a delay cell (``flow/lib/hold_mend.tcl``), put in on
+       placement estimates once the pins are listed, and routed in one
+       incremental round.
+     - Run 17's global routing: 105 delay cells, and the stage ran to its end.
+   * - 34
+     - The antenna repair's own legalization put diodes beside padded
+       cells: 58 padding failures in the check after it.
+     - moderate
+     - The block is legalized again with the padding after the repair and
+       the moved nets routed again.
+     - Run 17's global routing.

@@ -91,8 +91,14 @@ set eco_setup_margin    0.25
 # of 110,478 nets after 12 minutes, so the last repair is the tree stage's.
 set repair_after_global_route 0
 
-# Hold alone is repaired again on the global routes' parasitics
+# Hold alone is repaired again on the global routes' parasitics. With the
+# junction's overflow the resizer's repair there took over 20 minutes for
+# 107 endpoints at ss, tt and ff (run 17), so each register data pin
+# under the hold margin gets a delay cell instead (hold_mend.tcl).
 set hold_repair_after_global_route 1
+set global_route_hold_resizer      0
+set global_route_hold_mend_threshold $hold_margin
+set global_route_hold_mend_limit   400
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -111,7 +117,17 @@ set layer_adjustments {
     met4 0.05
 }
 set clock_layers        {met3 met4}
-set congestion_passes   30
+# Congestion passes of global routing. Most of the overflow lies where the
+# legs meet, at gcells of no capacity over the notch and over the upper
+# decision macro's edge, which no pass can clear. On run 17's tree the
+# passes instead ripped up and detoured the nets around it, clock nets
+# among them: hold at ss went from +0.028 ns after 3 passes to -0.598 ns
+# after 10 (the capture clock of u_collect.spec_wdata1 1.7 ns later) and
+# -0.517 ns after 30, and setup at ss from -1.108 to -1.262 and -1.570 ns,
+# while the overflow fell from 1,383 to 521 and 408. The hold repair on
+# the detoured routes then ran over 40 minutes without a pass. The rest is
+# left to the detailed router, as the notch corner's overflow was before.
+set congestion_passes   3
 
 # The notch corner's overflow is passed to the detailed router
 set allow_congestion    1

@@ -15,10 +15,15 @@ set block [ord::get_db_block]
 # Layers
 # ----------------------------------------------------------------------------
 
-# The tree builder gives its trunk nets double spacing. Where those nets
-# meet congestion, global routing takes the rule off one net at a time and
-# starts its passes again, still going after 25 minutes, so the rule is
-# taken off every net here.
+# The tree builder gives its trunk nets double spacing. Global routing
+# takes such a rule off one congested net per round of its passes and
+# starts the passes again (GRT-0273), so the rule is taken off every net.
+# No rule of this script's own replaces it: a rule with each layer's own
+# width and spacing, meant to let the trunks take met3 and met4 first, left
+# the trunk guides' met3 and met4 share at 95.9% against 95.7% without it
+# (run 14), and on run 17 the router took it off one notch-corner trunk per
+# round of 30 passes, for six rounds and 80 minutes without an end. The
+# trunks keep the clock layers of set_routing_layers below.
 set plain_nets 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -27,77 +32,6 @@ foreach net [$block getNets] {
     }
 }
 utl::report "Non-default rule taken off $plain_nets clock nets."
-
-# Trunk nets are clock nets without a register clock pin, as the router
-# finds them
-set register_clock {}
-proc is_register_clock {iterm} {
-    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $::register_clock $key]} {
-        set lib_pins [get_lib_pins -quiet $key]
-        dict set ::register_clock $key \
-            [expr {[llength $lib_pins] && [get_property [lindex $lib_pins 0] is_register_clock]}]
-    }
-    return [dict get $::register_clock $key]
-}
-
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[is_register_clock $iterm]} {
-            set leaf 1
-            break
-        }
-    }
-    if {!$leaf} {
-        lappend trunk_nets $net
-    }
-}
-
-# Trunk nets get a rule with each layer's own width and spacing. The router
-# assigns layers to nets with a rule first, so the trunks take met3 and met4
-# before the signals fill them. Without it they came last and dropped 2.7 mm
-# to met1 and met2 where those layers were full (run 13).
-set tech [ord::get_db_tech]
-set trunk_rule [odb::dbTechNonDefaultRule_create $block trunk_tracks]
-set bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
-set top    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
-for {set level $bottom} {$level <= $top} {incr level} {
-    set layer [$tech findRoutingLayer $level]
-    set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-    $layer_rule setWidth   [$layer getWidth]
-    $layer_rule setSpacing [$layer getSpacing]
-}
-
-# A trunk with two or more pins inside one reserved band has no vertical
-# layer there (see band_clocks.tcl) and overflows whatever its rule. The
-# router takes the rule off one congested net per round of passes and
-# starts again, which on run 17 ran five rounds of 30 passes for such
-# nets, so they get no rule.
-source $rules_dir/bands.tcl
-set units [$block getDbUnitsPerMicron]
-source [file join [file dirname [info script]] band_clocks.tcl]
-set band_trunks 0
-foreach net $trunk_nets {
-    set inside [dict create]
-    foreach iterm [$net getITerms] {
-        set index [band_index [$iterm getInst]]
-        if {$index >= 0} {
-            dict incr inside $index
-        }
-    }
-    if {[llength $inside] && [tcl::mathfunc::max {*}[dict values $inside]] >= 2} {
-        incr band_trunks
-    } else {
-        $net setNonDefaultRule $trunk_rule
-    }
-}
-utl::report "Track rule put on [expr {[llength $trunk_nets] - $band_trunks}] trunk nets, $band_trunks across a band left without."
-
 
 set_routing_layers \
     -signal [join $signal_layers -] \
@@ -153,11 +87,27 @@ if {$hold_repair_after_global_route} {
             lappend placed $inst
         }
     }
-    repair_timing -hold \
-        -hold_margin $hold_margin \
-        -max_buffer_percent 5
+    # With overflow left in the routes, the resizer reroutes the nets near
+    # every congested gcell after each buffer it adds (a stack trace of run
+    # 17's stage: RepairHold::makeHoldDelay to
+    # FastRouteCore::getCongestionNets), so its hold repair is optional
+    # here, and the delay cells of hold_mend.tcl, which the router takes
+    # in one incremental round, can take the whole margin.
+    if {$global_route_hold_resizer} {
+        repair_timing -hold \
+            -hold_margin $hold_margin \
+            -max_buffer_percent 5
+    }
+    # insert_buffer legalizes each cell it adds, which needs the legalizer's
+    # grid: without a detailed placement in the session it stopped on
+    # signal 8 in Opendp::pointOffMacro (run 17). The cells are legal, so
+    # this moves none.
+    if {!$global_route_hold_resizer} {
+        detailed_placement
+    }
     source [file join [file dirname [info script]] hold_mend.tcl]
-    mend_hold_endpoints $hold_mend_threshold $hold_mend_setup_room $hold_mend_cell $hold_mend_limit
+    mend_hold_endpoints $global_route_hold_mend_threshold $hold_mend_setup_room \
+        $hold_mend_cell $global_route_hold_mend_limit 1
     foreach inst $placed {
         $inst setPlacementStatus LOCKED
     }
@@ -193,6 +143,15 @@ if {$antenna_repair_at_global_route} {
         -ratio_margin $antenna_margin \
         {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
     utl::report "Antenna repair on the global routes: [expr {[llength [$block getInsts]] - $before}] diodes"
+
+    # The repair's own legalization put diodes beside padded cells (58
+    # padding failures in check_placement on run 17), so the block is
+    # legalized again with the padding and the moved nets routed again.
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file $report_dir/5_1_congestion_antenna.rpt \
+        {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 }
 global_connect
 check_placement -verbose

@@ -6,7 +6,13 @@
 # (run 15's global routes: u_output.result_word[4]_reg/SCD at -0.045 ns).
 # Each register data pin still under the hold margin at any corner, with
 # setup room to spare at every corner, gets one delay cell ahead of it.
-proc mend_hold_endpoints {margin_ns setup_room_ns cell limit} {
+#
+# With placement_estimates set, the cells go in on placement estimates once
+# the endpoints are listed: on global-route parasitics each insert_buffer
+# reroutes the nets near every congested gcell (run 17's junction), and
+# no cell was in after 4 minutes. The caller estimates the
+# parasitics again afterwards.
+proc mend_hold_endpoints {margin_ns setup_room_ns cell limit {placement_estimates 0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set short {}
@@ -28,6 +34,9 @@ proc mend_hold_endpoints {margin_ns setup_room_ns cell limit} {
         set short [lrange $short 0 [expr {$limit - 1}]]
     }
 
+    if {$placement_estimates} {
+        estimate_parasitics -placement
+    }
     set count 0
     foreach entry $short {
         lassign $entry name hold
