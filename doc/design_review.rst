@@ -386,8 +386,8 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - serious
      - Three congestion passes; the rest is left to the detailed router.
      - Scratch routings of run 17's tree at 3, 10 and 30 passes: hold at
-       ss +0.028, -0.598 and -0.517 ns, setup at ss -1.108, -1.262 and
-       -1.570 ns, overflow 1,383, 521 and 408.
+       ss +0.028, -0.598 and -1.042 ns, setup at ss -1.108, -1.262 and
+       -2.202 ns, overflow 1,383, 521 and 383.
    * - 33
      - With overflow in the routes, every buffer that the resizer or
        ``insert_buffer`` adds on global-route parasitics reroutes the nets

@@ -109,13 +109,139 @@ Run 17's own global routing was stopped after five rounds of 30 congestion
 passes, in each of which the router took the track rule off one congested
 trunk and started again. The trunks named were at the notch corner
 (``clknet_split_145``, ``delaynet_98_clk``, ``clknet_split_133``,
-``clknet_1_1_0_clk_regs`` and ``clknet_0_clknet_gate_copy_26_1``), where
-the strip above ``u_decision1`` and the short leg's edge carry the data
-between the two legs; the scratch routing had most of its met1 to met3
-overflow there. It was run again with commit ``898988f``, which gives no
-track rule to trunks across a band (7 nets) and repairs antennas on the
-global routes. That routing was still in its third round when this record
-was written, again on the notch-corner trunks.
+``clknet_1_1_0_clk_regs`` and ``clknet_0_clknet_gate_copy_26_1``). It was
+run again with commit ``898988f``, which gives no track rule to trunks
+across a band (7 nets) and repairs antennas on the global routes; that
+routing was stopped in its sixth round, again on notch-corner trunks.
+
+The tree stage was then run again from the saved tree with commit
+``3784c4d``'s second band move after the port registers (build folder
+``run17b``): 19 more cells left the bands, with the same figures after
+repair (+0.038 ns setup, +0.129, +0.062 and +0.022 ns hold at ss, tt and
+ff, 159,095 instances). Every later figure of run 17 is on this tree.
+
+Where the legs meet
+-------------------
+
+The legs meet along x = 1,597 um, the short leg's right edge. The
+decision macros fill the long leg from there to x = 2,077 um except for a
+strip of 102 um above ``u_decision1``, the 90 um channel between them and
+11 um under ``u_decision0``. The macros block met1 to met3, and met2 and
+met4 run vertically, so the nets between the legs cross on met1 and met3
+in about 200 um. Read from the tree stage's database, 500 signal nets
+have pins on both sides of that edge. The congestion report of a 3-pass
+routing lists 860 gcells over capacity, 628 of them within x 1,600 to
+1,800 um and y 800 to 1,200 um, and 488 of the 860 at gcells of no
+capacity (over the notch and over the upper decision macro's edge), which
+no congestion pass can clear.
+
+The same tree was routed in scratch sessions with the trunk rule off and
+3, 10 and 30 congestion passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 16 16 22
+
+   * - Passes
+     - Overflow
+     - Setup, ss
+     - Hold, ss
+     - Hold, ff
+     - Run time
+   * - 3
+     - 1,383
+     - -1.108 ns
+     - +0.028 ns
+     - -0.022 ns
+     - 1 min 10 s
+   * - 10
+     - 521
+     - -1.262 ns
+     - -0.598 ns
+     - -0.366 ns
+     - 3 min 47 s
+   * - 30
+     - 383
+     - -2.202 ns
+     - -1.042 ns
+     - -0.519 ns
+     - 12 min 26 s
+
+The passes ripped up and detoured the nets around the junction, clock
+nets among them: at 10 passes the capture clock of
+``u_collect.spec_wdata1[26]`` arrived 1.7 ns after the placement estimate.
+The stage's own 30-pass routing of this tree found 439 endpoints under
+the hold margin, and that of the first tree (one band move) 304, with
+setup at -1.570 ns and hold at -0.517 ns at ss (overflow 408). The hold repair on such routes is also
+slow, since after each buffer the router reroutes the nets near every
+congested gcell: a stack trace of the stage showed
+``RepairHold::makeHoldDelay`` in ``FastRouteCore::getCongestionNets``,
+and the repair made no pass in 12 minutes on the 3-pass routes either.
+Both stages were stopped in that repair.
+
+Commit ``ae01184`` takes these findings into the stage: no net keeps a
+non-default rule (the trunk rule had left the trunks' met3 and met4 guide
+share at 95.9% against 95.7% without it on run 14), three congestion
+passes, and at global routing a delay cell on each register data pin
+under the 0.05 ns hold margin, put in on placement estimates once the
+pins are listed (``flow/lib/hold_mend.tcl``). A first attempt stopped on
+signal 8 in ``Opendp::pointOffMacro`` (``insert_buffer`` legalizes each
+cell and needs a detailed placement in the session first), and a second
+in ``check_placement`` with 58 padding failures beside the antenna
+repair's diodes, which the stage now legalizes again. The third attempt
+ran through, with these figures from ``5_1_global_route.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Setup, ss
+     - Hold, ss / tt / ff
+     - Cells
+   * - Global routes, 3 passes
+     - -1.108 ns
+     - +0.028 / +0.003 / -0.022 ns
+     - 159,095
+   * - 105 hold delay cells, routed incrementally
+     - -1.183 ns
+     - -0.023 / -0.110 / -0.111 ns
+     -
+   * - 2,361 diodes and 379 jumpers, legalized and routed again
+     - -1.182 ns
+     - -0.120 / -0.124 / -0.108 ns
+     - 161,561
+
+Hold after the delay cells is worse than before them: the incremental
+rounds reroute the nets near the congested gcells too, and the worst
+endpoints moved to ``u_lane[3].done_row`` and ``u_lane[2].done_row``,
+which the 30-pass routing had also made late. Overflow after the first
+routing was 1,383 (met1 543, met2 146, met3 571, met4 123).
+
+The worst setup path at ss on the global routes, from ``5_1_paths.rpt``
+(the clock-path detail from the 3-pass scratch routing, whose worst path
+is the same), runs inside lane 7. Its launch clock passes two gate levels
+and three of the balance's delay cells, its capture clock one gate:
+
+.. code-block:: text
+
+   Startpoint: u_lane[7].work_flag[4]_reg
+   Endpoint: u_lane[7].sign_wide[12]_reg
+     8.54 ^ u_lane[7].work_flag[4]_reg/CLK   (u_lane_gate[7], then _142580_)
+    20.18   data arrival time
+    -0.40   clock uncertainty
+     0.35   clock reconvergence pessimism
+    19.49 ^ u_lane[7].sign_wide[12]_reg/CLK  (clkgate_copy_132_1)
+    -0.49   library setup time
+    -1.18   slack (VIOLATED)
+
+The logic takes 11.6 ns of the
+12.5 ns period, so the 1.5 ns between the two gated domains is what
+fails it. The gate balance left the worst domain 1.04 ns off the clock's
+mean in its last pass (0.78 ns in the pass before), with
+``_142624_`` late and no earlier net above it in its domain.
+
+Detailed routing started from this database at 8 threads.
 
 Incremental ECO trial
 =====================
@@ -136,7 +262,18 @@ change.
 Open
 ====
 
-- Global routing of run 17 and its hold and antenna repair. The
-  notch-corner trunks cost a round of congestion passes each.
-- Detailed routing and sign-off.
+- Detailed routing and sign-off (detailed routing in progress when this
+  was written).
+- Setup at ss: -1.18 ns on the global routes. The lane paths leave under
+  1 ns of the period for skew, and the gate balance leaves domains up to
+  1.04 ns off the clock's mean: a late nested gate has no earlier net in
+  its outer gate's domain, and the delay cells that bring early gates up
+  lengthen every path through them.
+- Hold at ss, tt and ff: about -0.12 ns on the global routes after the
+  delay cells, since the incremental rounds reroute the nets near the
+  junction's congestion too.
+- The junction of the legs: about 200 um of met1 and met3 for 500 nets,
+  with 1,383 overflow after 3 passes. The floorplan puts the decision
+  macros there, under the notch beside the lanes (GC Decoder Floorplan,
+  section 2, Regions); no floorplan change was tried.
 - The gate balance leaves 40 to 50 gates over its tolerance.

@@ -241,6 +241,15 @@ with placement estimates unless the row names global routes.
      - not run
      - not run
      - 159,093 instances
+   * - 17, global routes
+     - tree again with the second band move, 3 congestion passes, hold
+       delay cells, antenna repair
+     - -1.182
+     - not read
+     - -0.120 (ss), -0.124 (tt), -0.108 (ff)
+     - 1,383
+     - not run
+     - 161,561 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,

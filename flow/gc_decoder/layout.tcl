@@ -92,7 +92,7 @@ set eco_setup_margin    0.25
 set repair_after_global_route 0
 
 # Hold alone is repaired again on the global routes' parasitics. With the
-# junction's overflow the resizer's repair there took over 20 minutes for
+# junction's overflow the resizer's repair there made no pass in 12 minutes for
 # 107 endpoints at ss, tt and ff (run 17), so each register data pin
 # under the hold margin gets a delay cell instead (hold_mend.tcl).
 set hold_repair_after_global_route 1
@@ -123,8 +123,8 @@ set clock_layers        {met3 met4}
 # passes instead ripped up and detoured the nets around it, clock nets
 # among them: hold at ss went from +0.028 ns after 3 passes to -0.598 ns
 # after 10 (the capture clock of u_collect.spec_wdata1 1.7 ns later) and
-# -0.517 ns after 30, and setup at ss from -1.108 to -1.262 and -1.570 ns,
-# while the overflow fell from 1,383 to 521 and 408. The hold repair on
+# -1.042 ns after 30, and setup at ss from -1.108 to -1.262 and -2.202 ns,
+# while the overflow fell from 1,383 to 521 and 383. The hold repair on
 # the detoured routes then ran over 40 minutes without a pass. The rest is
 # left to the detailed router, as the notch corner's overflow was before.
 set congestion_passes   3
