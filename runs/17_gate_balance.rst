@@ -241,7 +241,72 @@ fails it. The gate balance left the worst domain 1.04 ns off the clock's
 mean in its last pass (0.78 ns in the pass before), with
 ``_142624_`` late and no earlier net above it in its domain.
 
-Detailed routing started from this database at 8 threads.
+Clock domains after the balance
+-------------------------------
+
+The balance was run again in a scratch session on the same tree, and
+each gate's own registers were timed at ss on placement estimates after
+its six passes. The clock's 12,336 registers arrive at 7.536 ns on
+average, from 5.664 to 8.692 ns, and 49 gates stay over the 0.2 ns
+tolerance. The latest are nested gates: ``_142624_`` (79 registers,
++0.989 ns, inside ``clkgate_copy_129_1``) and the gates inside
+``u_lane_gate[7]`` (+0.41 to +0.59 ns). The lane gate's own 32 registers
+are on time (+0.169 ns at 7.69 ns). Its clock input is at 4.965 ns and
+the clock pins of the gates inside it at 7.02 to 7.34 ns, only 0.35 to
+0.67 ns ahead of its own registers, while the subtrees below those gates
+take about 1.1 ns. The tree under the lane gate is built with the inner
+gates' clock pins as sinks among its registers, and the balance can move
+an inner gate up only within its outer gate's domain.
+
+With twelve passes instead of six (same scratch session, a second run)
+the balance stopped changing after its eighth pass. It left 33 gates off,
+every one of them an inner gate and late: 32 by 0.20 to 0.40 ns, under
+the lane gates, ``u_bch_gate`` and three gate copies, and ``_142624_`` by
+0.989 ns with no earlier net above it. More passes are therefore no cure.
+The inner gates' own subtrees have to start earlier, so that the tree
+under an outer gate counts the delay below each inner gate, which the
+tree stage does not yet do.
+
+Detailed routing
+================
+
+Detailed routing (``make route``, 8 threads) started from this database.
+Its passes left the following violations, with the time of each pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pass
+     - Violations
+     - Time
+   * - 1
+     - 95,815
+     - 19 min 49 s
+   * - 2
+     - 67,077
+     - 28 min 37 s
+   * - 3
+     - 64,271
+     - 31 min 51 s
+   * - 4
+     - 25,240
+     - 41 min 53 s
+   * - 5
+     - 11,707
+     - 19 min 36 s
+   * - 6
+     - 7,529
+     - 13 min 26 s
+   * - 7
+     - 5,785
+     - 10 min 9 s
+
+Passes 2 and 3 ran partly beside a CI check at low priority. Run 15's
+routing, from 470 overflow, was clean after 14 passes in 2 hours 37 minutes; this
+one starts from 1,383 and converges more slowly. It was still routing
+when this record was written, so run 17 has no routed database or
+sign-off figures at this commit.
 
 Incremental ECO trial
 =====================

@@ -42,20 +42,23 @@ routed database.
 
 Run 17 ([runs/17_gate_balance.rst](runs/17_gate_balance.rst)) builds the
 same RTL from a clean build folder with the flow of commit `827ecdc`, the
-tree-stage changes of commits `2109358`, `6701d60` and `3784c4d` (the
-band move before the gate balance only) and the global-route changes of
-commit `898988f`. Every clock gate now sits at the
+tree-stage changes of commits `2109358`, `6701d60` and `3784c4d` and the
+global-route stage of commit `ae01184`. Every clock gate now sits at the
 centre of its loads, each gate's registers are brought to the clock's mean
 arrival after the tree, and the tree's cells on register-free clock nets
 leave the reserved bands, whose met4 blockage had given runs 16 and 17
 most of their met4 overflow. Setup at ss after the tree's repair is
 +0.038 ns (run 16: -0.505 ns), with hold at +0.129, +0.062 and +0.022 ns at
-ss, tt and ff. A scratch global routing of 3 passes on that tree cut the
-met4 overflow from 679 to 118. Run 17's own global routing, with antennas
-now repaired on the global routes, was still in its third round of 30
-congestion passes when this was written: the router takes the track rule
-off one congested trunk at the notch corner per round and starts again.
-Run 17 has no routed figures.
+ss, tt and ff. Global routing now runs three congestion passes with no
+non-default rule: the remaining overflow (1,383) lies at gcells of no
+capacity where the legs meet, and more passes only detoured nets around
+it, clock nets among them (hold at ss -1.042 ns after 30 passes). On the
+global routes setup at ss is -1.182 ns and hold about -0.12 ns at each
+corner, after 105 hold delay cells and 2,361 antenna diodes.
+Detailed routing of that database at 8 threads stood at 5,785 violations
+after seven passes and 2 hours 46 minutes (run 15: clean after 14 passes
+in 2 hours 37 minutes), still routing when this was written, so run 17
+has no routed or sign-off figures.
 
 The targets against the measured figures are given in the following table.
 
@@ -142,13 +145,23 @@ Closed:
 Open:
 - Setup. Run 15's final misses by 1.262 ns at ss in sign-off, 648
   endpoints, worst in the lane paths to `best_value`; run 14's missed by
-  0.963 ns. The lane RTL change (commit `faa6afa`, zero cycles) took setup
-  after placement from -0.084 to +0.611 ns for 5,320 more synthesized
-  cells (+0.85% area). With the clock gates at their loads and balanced
-  (run 17) the tree stage meets setup at ss by 0.038 ns on placement
-  estimates, short of the +0.5 ns that routing took from run 15. The gate
-  balance leaves 40 to 50 gates over its 0.2 ns tolerance. No run with
-  these changes is routed yet.
+  0.963 ns. Three changes were made at the cause, each run: the lane RTL
+  change of commit `faa6afa` (zero cycles, +0.611 ns after placement
+  against -0.084 ns, for 5,320 more synthesized cells, +0.85% area), the
+  clock gates placed at their loads and balanced (run 17, +0.038 ns after
+  the tree against -0.505 ns), and the useful-skew ECO repair (on run 14's
+  and run 15's routing, not yet through a converged rerouting). On run
+  17's global routes the lane paths still miss by up to 1.18 ns: the worst
+  takes 11.6 ns of logic in the 12.5 ns period, and its launch clock,
+  behind two gate levels, arrives 1.5 ns after its capture clock. The gate
+  balance leaves domains up to 1.04 ns off the clock's mean, and the
+  lane's loop leaves no cycle for an added stage at level 2 (lane latency
+  26 cycles against the specification's 2 x lanes - 2 at 14 lanes).
+- Global routing overflow where the legs meet: the decision macros leave
+  about 200 um of met1 and met3 for the 500 nets between the legs, and
+  1,383 overflow stays after three congestion passes (run 17). Detailed
+  routing resolves it slowly (run 17's first passes: 95,815, 67,077 and
+  64,271 violations, about 25 minutes each at 8 threads).
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -167,9 +180,12 @@ Open:
   this size of change.
 - Hold: 1 or 2 endpoints at each corner on run 15's final, all into the
   scan input of `u_bch.u_level3.held_k[0][13]` (worst -0.097 ns at tt).
-  From commit `82ead41` the global route stage and the ECO stage give each
-  register data pin that `repair_timing` leaves under 0.02 ns a delay
-  cell (`flow/lib/hold_mend.tcl`); no routed run has it yet.
+  From commit `ae01184` the global route stage gives each register data
+  pin under the 0.05 ns hold margin a delay cell (`flow/lib/hold_mend.tcl`)
+  instead of the resizer's repair, which made no pass in 12 minutes on the
+  overflowed routes. On run 17's global routes 105 cells went in, and hold
+  still ended at about -0.12 ns at each corner, since the incremental
+  rounds after them reroute the nets near the junction's congestion too.
 - Slew: 2,579 pins over 0.5 ns at ss on run 15's final, nearly all under
   0.65 ns, where routed wires carry more than the placement estimates of
   the last `repair_design`. One SRAM output (`u_decision0.u_sram/dout0[29]`)
@@ -187,16 +203,24 @@ Open:
   session, placed 2,370 diodes and routed the opened nets from 15,765
   violations down to 2 in 1 hour 56 minutes at 4 threads, then stopped on
   signal 11 while writing its wires; the first routing is now saved apart
-  before the rounds. Run 16 has it.
+  before the rounds (one round from commit `898988f`). From that commit
+  antennas are also repaired on the global routes: run 17's stage put in
+  2,361 diodes and 379 jumpers there.
 - Trunk share on met3 and met4: 89.1% on run 14's final (87.8% on run 13)
   against 90%. On run 13, about
   11.6 mm of the 17.3 mm on met1 and met2 is pin access at the tree
   buffers, and about 3 mm crosses the met4 bands on met2. The trunk rule
-  of run 14 gives the trunks met3 and met4 first, but with the 600 um tree
-  its guides are 95.9% on met3 and met4, about as before.
+  of run 14 left the trunks' guides at 95.9% on met3 and met4, about as
+  before, and from commit `ae01184` no net has a rule in global routing.
 - Detailed routing of this block takes hours: run 15's was clean after 14
   passes in 2 hours 37 minutes at 8 threads (run 13: 28 passes, 3 hours
-  17 minutes).
+  17 minutes), and run 17's, from the junction's 1,383 overflow, was at
+  5,785 violations after seven passes in 2 hours 46 minutes.
+- CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
+  commit `f6efcf8` and 43 minutes 34 seconds on commit `a713eef`, run at
+  low priority beside a detailed routing, against an aim of 20 minutes.
+  Synthesis and global placement take most of it; the function checks
+  run beside them.
 - Size: 86,052 synthesized cells with the lane change (80,726 before)
   against the planned 36,000.
 - Hand-off views (`make views`, checked by `make check-views` on run 13's
