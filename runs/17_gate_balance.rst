@@ -267,6 +267,16 @@ The inner gates' own subtrees have to start earlier, so that the tree
 under an outer gate counts the delay below each inner gate, which the
 tree stage does not yet do.
 
+In those late passes the 32 gates were tapped in every pass without
+effect (391 taps in twelve passes against 189 in six): each tap's own
+buffer and wire cost what the move up gained. A trial of the whole
+repair stage (scratch session, same tree) in which a late gate's target
+allowed for that lag, measured as the pin's delay behind the net above
+it, left 32 gates off after six passes, the worst still 1.04 ns late,
+and gave -0.101 ns of setup at ss after repair (hold +0.143, +0.073 and
++0.032 ns at ss, tt and ff) against +0.038 ns without it. It was not
+taken.
+
 Detailed routing
 ================
 
@@ -301,10 +311,17 @@ Its passes left the following violations, with the time of each pass:
    * - 7
      - 5,785
      - 10 min 9 s
+   * - 8
+     - 5,097
+     - 12 min 15 s
+   * - 9
+     - 4,241
+     - 15 min 24 s
 
 Passes 2 and 3 ran partly beside a CI check at low priority. Run 15's
 routing, from 470 overflow, was clean after 14 passes in 2 hours 37 minutes; this
-one starts from 1,383 and converges more slowly. It was still routing
+one starts from 1,383 and converges more slowly, by 10 to 20% a pass
+from the seventh on. It was still routing
 when this record was written, so run 17 has no routed database or
 sign-off figures at this commit.
 

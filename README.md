@@ -55,8 +55,8 @@ capacity where the legs meet, and more passes only detoured nets around
 it, clock nets among them (hold at ss -1.042 ns after 30 passes). On the
 global routes setup at ss is -1.182 ns and hold about -0.12 ns at each
 corner, after 105 hold delay cells and 2,361 antenna diodes.
-Detailed routing of that database at 8 threads stood at 5,785 violations
-after seven passes and 2 hours 46 minutes (run 15: clean after 14 passes
+Detailed routing of that database at 8 threads stood at 4,241 violations
+after nine passes and 3 hours 14 minutes (run 15: clean after 14 passes
 in 2 hours 37 minutes), still routing when this was written, so run 17
 has no routed or sign-off figures.
 
@@ -154,7 +154,9 @@ Open:
   17's global routes the lane paths still miss by up to 1.18 ns: the worst
   takes 11.6 ns of logic in the 12.5 ns period, and its launch clock,
   behind two gate levels, arrives 1.5 ns after its capture clock. The gate
-  balance leaves domains up to 1.04 ns off the clock's mean, and the
+  balance leaves domains up to 1.04 ns off the clock's mean (inner gates
+  late behind their outer gates' trees; more passes and a tap allowance
+  were tried on the tree stage and did not help), and the
   lane's loop leaves no cycle for an added stage at level 2 (lane latency
   26 cycles against the specification's 2 x lanes - 2 at 14 lanes).
 - Global routing overflow where the legs meet: the decision macros leave
@@ -215,7 +217,7 @@ Open:
 - Detailed routing of this block takes hours: run 15's was clean after 14
   passes in 2 hours 37 minutes at 8 threads (run 13: 28 passes, 3 hours
   17 minutes), and run 17's, from the junction's 1,383 overflow, was at
-  5,785 violations after seven passes in 2 hours 46 minutes.
+  4,241 violations after nine passes in 3 hours 14 minutes.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
   commit `f6efcf8` and 43 minutes 34 seconds on commit `a713eef`, run at
   low priority beside a detailed routing, against an aim of 20 minutes.
