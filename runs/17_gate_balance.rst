@@ -167,6 +167,14 @@ The same tree was routed in scratch sessions with the trunk rule off and
      - -0.519 ns
      - 12 min 26 s
 
+Two other settings of the router were tried on the same tree in scratch
+sessions after the stage had been changed. With
+``-critical_nets_percentage 10`` and 30 passes the routing and its
+figures were those of 30 passes without it. The CUGR router
+(``-use_cugr``) left 72,269 of wire overflow and 7.97 m of wire (6.69 m
+after 3 FastRoute passes), with -3.939 ns of setup and -3.226 ns of hold
+at ss. Neither was taken.
+
 The passes ripped up and detoured the nets around the junction, clock
 nets among them: at 10 passes the capture clock of
 ``u_collect.spec_wdata1[26]`` arrived 1.7 ns after the placement estimate.
@@ -317,13 +325,24 @@ Its passes left the following violations, with the time of each pass:
    * - 9
      - 4,241
      - 15 min 24 s
+   * - 10
+     - 3,175
+     - 30 min 58 s
+   * - 11
+     - 2,037
+     - 22 min 46 s
+   * - 12
+     - 1,325
+     - 41 min 13 s
 
-Passes 2 and 3 ran partly beside a CI check at low priority. Run 15's
+Passes 2 and 3 ran partly beside a CI check at low priority, and pass 10
+beside two scratch global routings. Run 15's
 routing, from 470 overflow, was clean after 14 passes in 2 hours 37 minutes; this
-one starts from 1,383 and converges more slowly, by 10 to 20% a pass
-from the seventh on. It was still routing
-when this record was written, so run 17 has no routed database or
-sign-off figures at this commit.
+one starts from 1,383 and converges more slowly: 4 hours 48 minutes for
+twelve passes, with 1,325 violations left. It was still routing
+when this record was written. The router writes no database before it
+ends, so run 17 has no routed database or sign-off figures at this
+commit, and its global-route database is where the next routing starts.
 
 Incremental ECO trial
 =====================

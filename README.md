@@ -55,8 +55,8 @@ capacity where the legs meet, and more passes only detoured nets around
 it, clock nets among them (hold at ss -1.042 ns after 30 passes). On the
 global routes setup at ss is -1.182 ns and hold about -0.12 ns at each
 corner, after 105 hold delay cells and 2,361 antenna diodes.
-Detailed routing of that database at 8 threads stood at 4,241 violations
-after nine passes and 3 hours 14 minutes (run 15: clean after 14 passes
+Detailed routing of that database at 8 threads stood at 1,325 violations
+after twelve passes and 4 hours 48 minutes (run 15: clean after 14 passes
 in 2 hours 37 minutes), still routing when this was written, so run 17
 has no routed or sign-off figures.
 
@@ -217,7 +217,8 @@ Open:
 - Detailed routing of this block takes hours: run 15's was clean after 14
   passes in 2 hours 37 minutes at 8 threads (run 13: 28 passes, 3 hours
   17 minutes), and run 17's, from the junction's 1,383 overflow, was at
-  4,241 violations after nine passes in 3 hours 14 minutes.
+  1,325 violations after twelve passes in 4 hours 48 minutes, still
+  routing when this was written.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
   commit `f6efcf8` and 43 minutes 34 seconds on commit `a713eef`, run at
   low priority beside a detailed routing, against an aim of 20 minutes.
