@@ -52,7 +52,7 @@ endef
 
 $(eval $(call stamp,lint,design.json $(sort $(RTL) $(wildcard rtl/*.sv)) $(MODELS),$(LINT_FLAGS)))
 # Synthesis reads only the RTL list of design.json, so bench edits leave it be
-$(eval $(call stamp,synth,$(RTL) flow/synth.tcl,$(RTL)))
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/flatten_gates.py,$(RTL)))
 $(eval $(call stamp,synth_timing,$(NETLIST) $(SDC_FILES) flow/synth_timing.tcl))
 $(eval $(call stamp,bench,design.json $(CONFIG) $(LIMITS) $(RTL) $(BENCH) $(MODELS) $(CASES)))
 $(eval $(call stamp,sram_margin,$(NETLIST) $(SDC_FILES) scripts/sram_capture_margin.tcl))

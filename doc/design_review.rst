@@ -406,3 +406,28 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - The block is legalized again with the padding after the repair and
        the moved nets routed again.
      - Run 17's global routing.
+   * - 35
+     - Synthesis puts a gate for each large register enable inside a lane,
+       the BCH unit and the label store behind that unit's own gate: 106
+       of 134 gates sat behind another. The tree placed such registers up
+       to 1.5 ns after those of one gate level, on the launch side of run
+       17's worst setup paths on the global routes, and the gate balance
+       could not bring the inner gates to the clock's mean.
+     - serious
+     - Synthesis moves each inner gate onto the ungated clock with the AND
+       of both enables (``flow/flatten_gates.py``), which passes the same
+       clock edges.
+     - ``tests/flatten_gates/test.py`` and its broken copies
+       (``negative.sh``) in CI; ``signoff run --only rtl,equiv`` on a
+       scratch database of the flattened netlist: rtl passed, 6 of 6
+       items, in 853 s; run 19.
+   * - 36
+     - A soft blockage over the strip between the upper decision macro and
+       the notch emptied the strip but filled the channel between the
+       macros (61% of its area against 35%), and global routing then took
+       3,246 gcells of no capacity across the lower macro.
+     - moderate
+     - Not taken: the floorplan is unchanged, and a fix that keeps each
+       unit on one side of the macros needs a placement trial of its own.
+     - Run 18 (placement trial): overflow 4,746 against 775 on run 17's
+       placement, both routed in 3 passes without a tree.

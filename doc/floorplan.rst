@@ -174,8 +174,11 @@ Each clock gets a tree from its port, built by ``flow/lib/cts.tcl`` with
 clkbuf_4, clkbuf_8 and clkbuf_16 in clusters of up to 24 sinks within 60 um.
 The tree builder treats clock gates as macros and balances them against the
 registers with delay buffers, so the core clock reaches its registers 6 to
-8 ns after the port at ss_100C_1v60. Port budgets count from the registers'
-mean arrival, read from the built tree.
+8 ns after the port at ss_100C_1v60 (run 17). Port budgets count from the
+registers' mean arrival, read from the built tree. From run 19 no gate sits
+behind another gate: synthesis moves each gate inside a gated unit onto the
+ungated clock (specification, section 10.2), so the tree has one level of
+gates.
 
 Ahead of the tree every clock gate, and every copy made where a gate's
 registers lie in several regions, is placed at the centre of its loads. The

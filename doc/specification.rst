@@ -832,7 +832,12 @@ gates of the BCH unit and the label store only while they have work.
 Synthesis adds a gate for each load enable of 32 flops or more. A smaller
 enable acts through the scan flop's own enable input (``sedfxtp``), since
 hundreds of small gates left the clock tree unbalanced by several
-nanoseconds.
+nanoseconds. A gate that synthesis adds inside a gated unit (a lane, the
+BCH unit or the label store) takes the ungated clock, and its enable is the
+AND of its own enable and the unit gate's (``flow/flatten_gates.py``), so
+that every register sits behind at most one gate. Both latches would close
+at the same rising edge, so the gated clock passes the same edges as two
+gates in series.
 
 10.3 Scan
 ---------

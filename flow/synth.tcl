@@ -75,6 +75,28 @@ foreach name [tee -q -s result.string select -list t:sky130_fd_sc_hd__sdlclkp_1]
 }
 log "Inferred clock gates: $inferred"
 
+# Gates behind gates
+# An inferred gate inside a lane, the BCH unit or the label store takes its
+# clock from the unit's own gate, so its registers sit behind two gates. On
+# run 17 the tree put such registers up to 1.5 ns after the registers of
+# one gate level, on the launch side of the worst setup paths, and balancing
+# the inner gates against the rest added delay buffers to every other branch.
+# flow/flatten_gates.py moves each inner gate onto the outer gate's clock
+# input and gives it the AND of both enables, which passes the same clock
+# edges (the script's header gives the argument).
+if {$flat} {
+    set nested $out/gates_nested.json
+    write_json $nested
+    set moved [exec python3 [file join [file dirname [info script]] flatten_gates.py] \
+        $nested $out/gates_flat.json $top]
+    log $moved
+    # The JSON carries the kit cells and macros as black boxes too
+    design -reset
+    read_json $out/gates_flat.json
+    hierarchy -top $top
+    file delete $nested $out/gates_flat.json
+}
+
 # Register names
 # Flops are named after their output bits so that equivalence and the
 # constraints find them.

@@ -250,6 +250,17 @@ with placement estimates unless the row names global routes.
      - 1,383
      - not run
      - 161,561 instances
+   * - 18, placement trial
+     - detailed placement with a blockage over the strip above the
+       decision macros; overflow from a 3-pass global routing of the
+       placed database without a tree (run 17's placement: 775); not
+       taken
+     - -0.002
+     - not read
+     - not run
+     - 4,746
+     - not run
+     - 1,067,762 um2 cell area
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -258,5 +269,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``10_detailed_route.rst``, ``11_mapping_target.rst``,
 ``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
 ``15_supply_fixes.rst``, ``16_lane_paths.rst`` (not routed),
-``17_gate_balance.rst`` (open). Run 09 measured
+``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
+trial). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.
