@@ -261,6 +261,30 @@ with placement estimates unless the row names global routes.
      - 4,746
      - not run
      - 1,067,762 um2 cell area
+   * - 19, placement
+     - detailed placement, one level of clock gates
+     - +0.251
+     - not read
+     - not run
+     - 269 (3 passes, no tree)
+     - not run
+     - 1,075,065 um2 cell area
+   * - 19, tree
+     - tree, band move, gate balance and repair
+     - -0.126
+     - not read
+     - +0.071 (ss), -0.047 (tt), -0.084 (ff)
+     - not run
+     - not run
+     - 158,882 instances
+   * - 19, global routes
+     - 3 congestion passes, 106 hold delay cells, antenna repair
+     - -1.283
+     - not read
+     - +0.036 (ss), -0.026 (tt), -0.065 (ff)
+     - 1,085
+     - not run
+     - 161,602 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -270,5 +294,5 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
 ``15_supply_fixes.rst``, ``16_lane_paths.rst`` (not routed),
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
-trial). Run 09 measured
+trial), ``19_flat_gates.rst`` (open, not routed). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.
