@@ -431,3 +431,13 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        unit on one side of the macros needs a placement trial of its own.
      - Run 18 (placement trial): overflow 4,746 against 775 on run 17's
        placement, both routed in 3 passes without a tree.
+   * - 37
+     - Moving the decision macros to the first band (run 20) moved the wall
+       between the legs but not the traffic: the BCH unit and control stayed
+       right of the macros, 475 nets crossed them, and global routing again
+       crossed the lower macro on gcells of no capacity.
+     - moderate
+     - Not taken. The next candidate keeps the BCH unit on the lanes' side
+       of the decision macros, which changes the plan's regions.
+     - Run 20 (placement trial): overflow 4,058 against 269 on run 19's
+       placement, both routed in 3 passes without a tree.

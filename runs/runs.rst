@@ -285,6 +285,15 @@ with placement estimates unless the row names global routes.
      - 1,085
      - not run
      - 161,602 instances
+   * - 20, placement trial
+     - detailed placement with the decision macros at the first band and
+       the interface pins left of them; overflow as for run 18; not taken
+     - -0.042
+     - not read
+     - not run
+     - 4,058 (3 passes, no tree)
+     - not run
+     - not read
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -294,5 +303,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``12_mapping_target_route.rst``, ``13_clock_gates_eco.rst``, ``14_ring_joins_port_registers.rst``,
 ``15_supply_fixes.rst``, ``16_lane_paths.rst`` (not routed),
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
-trial), ``19_flat_gates.rst`` (open, not routed). Run 09 measured
+trial), ``19_flat_gates.rst`` (open, not routed),
+``20_decision_right.rst`` (placement trial). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.
