@@ -441,3 +441,21 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        of the decision macros, which changes the plan's regions.
      - Run 20 (placement trial): overflow 4,058 against 269 on run 19's
        placement, both routed in 3 passes without a tree.
+   * - 38
+     - The port-register balance moved a whole gate up the tree for one
+       late port register behind it, taking the gate's other registers
+       along: ``u_lane_gate[12]``'s registers then arrived 1.46 ns before
+       the rest of lane 12 (run 19's worst path after the tree).
+     - serious
+     - Such a register gets a copy of the gate on an earlier net; the gate
+       stays.
+     - Not yet exercised: run 21's balance had no such register.
+   * - 39
+     - The tree's slew steps treat only buffer-driven nets, so a clock gate
+       could drive a long net alone: ``clkgate_copy_32_1`` drove 0.29 pF
+       with 1.30 ns of slew at ss on run 19's global routes.
+     - serious
+     - Every gate whose loads exceed the slew target gets the strongest
+       clock buffer beside it before the gate balance.
+     - Run 21: 67 gates buffered; clock pins over 150 ps at tt 314 against
+       446, setup after the tree +0.070 ns against -0.126 ns.

@@ -105,7 +105,7 @@ $(eval $(call stage,2_floorplan,flow/lib/pdn.tcl,$(BUILD_DIR)/2_2_scan.odb))
 $(eval $(call stage,3_1_global_place,flow/lib/global_place.tcl,$(BUILD_DIR)/2_floorplan.odb,flow/lib/scan_stitch.tcl flow/lib/fanout_tree.tcl $(SDC_INPUTS)))
 $(eval $(call stage,3_place,flow/lib/place.tcl,$(BUILD_DIR)/3_1_global_place.odb,$(SDC_INPUTS)))
 $(eval $(call stage,4_1_tree,flow/lib/cts.tcl,$(BUILD_DIR)/3_place.odb,flow/lib/clone_gates.tcl flow/lib/clock_slew.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
-$(eval $(call stage,4_cts,flow/lib/cts_repair.tcl,$(BUILD_DIR)/4_1_tree.odb,flow/lib/clone_gates.tcl flow/lib/band_clocks.tcl flow/lib/gate_balance.tcl flow/lib/ports.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
+$(eval $(call stage,4_cts,flow/lib/cts_repair.tcl,$(BUILD_DIR)/4_1_tree.odb,flow/lib/clone_gates.tcl flow/lib/band_clocks.tcl flow/lib/gate_balance.tcl flow/lib/ports.tcl flow/lib/clock_slew.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
 $(eval $(call stage,5_1_global_route,flow/lib/global_route.tcl,$(BUILD_DIR)/4_cts.odb,flow/lib/hold_mend.tcl $(LAYOUT_INPUTS) $(SDC_INPUTS)))
 $(eval $(call stage,5_2_route,flow/lib/detail_route.tcl,$(BUILD_DIR)/5_1_global_route.odb,$(LAYOUT_INPUTS),$(ROUTE_THREADS)))
 

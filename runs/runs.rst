@@ -294,6 +294,22 @@ with placement estimates unless the row names global routes.
      - 4,058 (3 passes, no tree)
      - not run
      - not read
+   * - 21, tree
+     - run 19's tree, gate outputs buffered, gate balance and repair
+     - +0.070
+     - not read
+     - +0.249 (ss), +0.081 (tt), +0.040 (ff)
+     - not run
+     - not run
+     - 158,790 instances
+   * - 21, global routes
+     - 3 congestion passes, 127 hold delay cells, antenna repair
+     - -1.252
+     - not read
+     - +0.178 (ss), +0.024 (tt), -0.017 (ff)
+     - 1,075
+     - not run
+     - 161,399 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -304,5 +320,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``15_supply_fixes.rst``, ``16_lane_paths.rst`` (not routed),
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
 trial), ``19_flat_gates.rst`` (open, not routed),
-``20_decision_right.rst`` (placement trial). Run 09 measured
+``20_decision_right.rst`` (placement trial), ``21_gate_buffers.rst`` (open,
+not routed). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

@@ -112,3 +112,53 @@ proc split_slow_clock_nets {} {
     utl::report "Clock nets split for slew: $split"
     return $split
 }
+
+# A clock gate whose loads see more than the slew target gets the strongest
+# clock buffer beside it, which drives the gate's loads. The steps above
+# treat only buffers: on run 19's global routes clkgate_copy_32_1
+# (sdlclkp_4) drove 0.29 pF with 1.30 ns of slew and 1.36 ns of delay at
+# ss, on the launch side of the worst setup path.
+set ::clock_gate_buffer_count 0
+
+proc buffer_slow_gate_outputs {} {
+    set master [[ord::get_db] findMaster [lindex $::clock_buffers end]]
+    set buffered 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set gate NULL
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate $iterm
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$gate eq "NULL" || $worst <= $::clock_slew_target_ns ||
+            ![regexp {__s?dlclkp_[0-9]+$} [[[$gate getInst] getMaster] getName]]} {
+            continue
+        }
+        incr ::clock_gate_buffer_count
+        set name $::clock_gate_buffer_count
+        set buffer [odb::dbInst_create $::block $master clkbuf_gate_$name]
+        set inner  [odb::dbNet_create $::block clknet_gate_out_$name]
+        $inner setSigType CLOCK
+        $gate disconnect
+        $gate connect $inner
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $inner
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        $buffer setLocation {*}[[$gate getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr buffered
+    }
+    utl::report "Clock gates buffered for slew: $buffered"
+    return $buffered
+}

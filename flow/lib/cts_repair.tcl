@@ -26,6 +26,14 @@ estimate_parasitics -placement
 # Clock gates
 # ----------------------------------------------------------------------------
 
+# Gates that drive slow loads get a buffer first, so that the balance
+# measures the domains as they will stay
+source [file join [file dirname [info script]] clock_slew.tcl]
+buffer_slow_gate_outputs
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Each gate's registers are brought to the clock's mean arrival
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] gate_balance.tcl]

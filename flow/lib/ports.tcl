@@ -161,6 +161,43 @@ proc tap_clock_net {iterm net} {
     move_clock_pin $iterm $output
 }
 
+# A copy of a clock gate for some of its registers: the same master, enable
+# and test enable, its clock from a tap on the given net, beside the
+# registers, which leave their own tree for its output
+proc port_register_gate {gate net iterms} {
+    set index 0
+    while {[$::block findInst port_register_gate_$index] ne "NULL"} {
+        incr index
+    }
+    set copy [odb::dbInst_create $::block [$gate getMaster] port_register_gate_$index]
+    set output [odb::dbNet_create $::block port_register_gate_${index}_net]
+    $output setSigType CLOCK
+    foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        set target [$copy findITerm $name]
+        if {[$pin isOutputSignal]} {
+            $target connect $output
+        } elseif {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL" &&
+                  [[$pin getMTerm] getSigType] ne "CLOCK"} {
+            $target connect [$pin getNet]
+        }
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    foreach iterm $iterms {
+        move_clock_pin $iterm $output
+    }
+    tap_clock_net [clock_input $copy] $net
+    return $copy
+}
+
 # The nearest net above a clock pin, in its domain, whose clock arrives by
 # the given time; NULL if none does
 proc clock_net_by {iterm clock edge time} {
@@ -307,7 +344,7 @@ proc balance_port_registers {} {
                 }
                 set gate [domain_root $iterm]
                 if {$gate ne "NULL" && [clock_input $gate] ne "NULL"} {
-                    dict lappend gates $gate [list $offset $clock $edge]
+                    dict lappend gates $gate [list $offset $clock $edge $iterm]
                 } else {
                     utl::warn FLW 80 "[[$iterm getInst] getName] is [format %.3f [expr {$offset * 1e9}]] ns late at the top of its tree."
                 }
@@ -320,28 +357,25 @@ proc balance_port_registers {} {
             return
         }
 
-        # Whole domains first, since their registers move with them
+        # Late port registers behind a gate with no earlier net in its domain
+        # get a copy of the gate of their own, on an earlier net above it.
+        # Moving the gate itself took its whole domain along: on run 19 the
+        # move of u_lane_gate[12] for one port register put that lane's
+        # other gated registers 1.46 ns after its own, on the worst setup
+        # path after the tree. A copy computes the same gated clock.
         if {[dict size $gates]} {
             dict for {gate entries} $gates {
                 set entries [lsort -real -index 0 $entries]
                 lassign [lindex $entries [expr {[llength $entries] / 2}]] offset clock edge
                 set input [clock_input $gate]
                 set time [expr {[clock_arrival_at $input $clock $edge] - $offset + $::port_register_tolerance / 2}]
-
-                # A gate moved before starts from its tap, less the tap's delay
-                set from $input
-                set tap [net_driver [$input getNet]]
-                if {$tap ne "NULL" && [string match port_register_tap_* [[$tap getInst] getName]]} {
-                    set from [buffer_input [$tap getInst]]
-                    set time [expr {$time - [clock_arrival_at $input $clock $edge] + [clock_arrival_at $from $clock $edge]}]
-                }
-                set net [clock_net_by $from $clock $edge $time]
+                set net [clock_net_by $input $clock $edge $time]
                 if {$net eq "NULL"} {
                     utl::warn FLW 81 "No earlier clock net above gate [$gate getName]."
                     continue
                 }
-                tap_clock_net $input $net
-                utl::report "Clock gate [$gate getName] moved up to [$net getName]."
+                set copy [port_register_gate $gate $net [lmap entry $entries {lindex $entry 3}]]
+                utl::report "Clock gate [$gate getName]: copy [$copy getName] on [$net getName] for [llength $entries] port registers."
             }
             continue
         }
