@@ -42,7 +42,13 @@ Changes
   the gate's loads. 67 gates were buffered.
 
 In this run the balance found no port register late behind a gate with no
-earlier net, so the first change made no copy and is not yet exercised.
+earlier net, so the first change made no copy. Its procedure was then run
+alone in a scratch session on run 21's tree database, on two registers of
+lane 12 and the clock port's net: the copy took the gate's enable and test
+enable, its clock input went to a new tap on the clock net, and both
+registers moved to its output. That session found and fixed one fault
+(the copy's clock input must start on a net before the tap moves it), with
+no run of the stage since.
 
 Figures
 =======

@@ -177,8 +177,9 @@ proc port_register_gate {gate net iterms} {
         set target [$copy findITerm $name]
         if {[$pin isOutputSignal]} {
             $target connect $output
-        } elseif {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL" &&
-                  [[$pin getMTerm] getSigType] ne "CLOCK"} {
+        } elseif {[[$pin getMTerm] getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} {
+            # The clock input starts on the gate's own clock net, from
+            # which tap_clock_net below moves it
             $target connect [$pin getNet]
         }
     }
