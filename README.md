@@ -55,10 +55,37 @@ capacity where the legs meet, and more passes only detoured nets around
 it, clock nets among them (hold at ss -1.042 ns after 30 passes). On the
 global routes setup at ss is -1.182 ns and hold about -0.12 ns at each
 corner, after 105 hold delay cells and 2,361 antenna diodes.
-Detailed routing of that database at 8 threads stood at 1,325 violations
-after twelve passes and 4 hours 48 minutes (run 15: clean after 14 passes
-in 2 hours 37 minutes), still routing when this was written, so run 17
-has no routed or sign-off figures.
+Detailed routing of that database (`make route`, restarted at 12 threads
+in this session) stood at 1,325 violations after twelve passes and 3 hours
+27 minutes (run 15: clean after 14 passes in 2 hours 37 minutes at 8
+threads), still routing when this was written, so run 17 has no routed or
+sign-off figures.
+
+Runs 18 to 22 work on the two causes that run 17 left: the junction of the
+legs and the skew inside the lanes. None of them is routed.
+
+- Runs 18 and 20 ([runs/18_junction_strip.rst](runs/18_junction_strip.rst),
+  [runs/20_decision_right.rst](runs/20_decision_right.rst)) were placement
+  trials of the floorplan, judged by a 3-pass global routing of the placed
+  database: a soft blockage over the strip above the decision macros
+  (overflow 4,746 against 775), and the decision macros moved to the first
+  band (4,058 against 269). Neither was taken: the cells or the wall moved,
+  and the nets across the macros stayed.
+- Run 19 ([runs/19_flat_gates.rst](runs/19_flat_gates.rst), commit
+  `2e45bfe`) takes every clock gate that sat behind a unit's gate onto the
+  ungated clock, with the AND of both enables; sign-off's `rtl` proof passes
+  on that netlist. The registers' mean clock latency at ss on the global
+  routes fell from 7.58 to 5.86 ns, against the issue's target of 3.5 ns.
+- Run 21 ([runs/21_gate_buffers.rst](runs/21_gate_buffers.rst), commit
+  `759f8bb`) buffers clock gates that drive slow loads and gives a late
+  port register its own gate copy. From run 19's tree it meets setup
+  (+0.070 ns) and hold at every corner after the tree's repair; on the
+  global routes hold is +0.178, +0.024 and -0.017 ns at ss, tt and ff and
+  setup -1.252 ns, with 1,075 overflow. The worst paths run inside a lane
+  whose registers under different gates arrive 1.3 ns apart.
+- Run 22 (flow of run 21 with the lanes' inferred gates taken out in
+  synthesis, uncommitted trial) is described in the closing record below
+  the table when its tree stage has ended.
 
 The targets against the measured figures are given in the following table.
 
@@ -159,11 +186,23 @@ Open:
   were tried on the tree stage and did not help), and the
   lane's loop leaves no cycle for an added stage at level 2 (lane latency
   26 cycles against the specification's 2 x lanes - 2 at 14 lanes).
+  Runs 19 and 21 took the nested gates out (one level of gates), buffered
+  slow gate outputs and stopped the port-register balance from moving a
+  whole gate: setup after the tree is +0.070 ns (run 21), but -1.252 ns
+  on the global routes, again inside a lane, 11.38 ns of logic and wire
+  with 1.31 ns between the lane's gated domains.
 - Global routing overflow where the legs meet: the decision macros leave
   about 200 um of met1 and met3 for the 500 nets between the legs, and
   1,383 overflow stays after three congestion passes (run 17). Detailed
   routing resolves it slowly (run 17's first passes: 95,815, 67,077 and
-  64,271 violations, about 25 minutes each at 8 threads).
+  64,271 violations, about 25 minutes each at 8 threads). Two floorplan
+  trials did not help (runs 18 and 20): a blockage over the strip moved
+  the cells into the channel between the macros, and moving the macros to
+  the first band moved the wall, not the traffic. Placement decides how
+  many nets cross: run 19's placement had 269 overflow in the same probe
+  (run 17's 775), and its global routing 1,085. A floorplan that keeps
+  every lane and the BCH unit on one side of the decision macros is the
+  next candidate; it changes the plan's regions.
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -188,6 +227,8 @@ Open:
   overflowed routes. On run 17's global routes 105 cells went in, and hold
   still ended at about -0.12 ns at each corner, since the incremental
   rounds after them reroute the nets near the junction's congestion too.
+  On run 21's global routes (127 cells) hold is +0.178, +0.024 and
+  -0.017 ns at ss, tt and ff.
 - Slew: 2,579 pins over 0.5 ns at ss on run 15's final, nearly all under
   0.65 ns, where routed wires carry more than the placement estimates of
   the last `repair_design`. One SRAM output (`u_decision0.u_sram/dout0[29]`)
@@ -198,7 +239,10 @@ Open:
   worst on `u_input.u_write_pipeline.wdata_stage[0][56]_reg`, which on run
   14 hung 683 um from the repeater of the clock wire that drives it. The
   tree stage's slew target is 180 ps at ss from commit `82ead41` (220 ps
-  before); run 16 has it, with no routed figure yet.
+  before); run 16 has it, with no routed figure yet. Clock gates drove
+  slow loads alone: from commit `759f8bb` each such gate gets a clock
+  buffer, and on run 21's global routes 314 of 16,037 clock pins are over
+  150 ps at tt (run 19: 446).
 - Antennas: 563 nets on run 15's final, which had no antenna repair. From
   commit `82ead41` detailed routing repairs antennas on its own wires in
   up to two rounds. A trial round on run 14's routing, read back in a new
@@ -256,7 +300,8 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI: design, bench, coverage and mutants by `signoff`, placement, early sign-off on the placed database, floorplan and supply checks |
+| `bash .ci/run` | The CI: the gate-flattening tests, design, bench, coverage and mutants by `signoff`, placement, early sign-off on the placed database, floorplan and supply checks |
+| `python3 tests/flatten_gates/test.py`, `tests/flatten_gates/negative.sh` | The synthesis step that takes clock gates behind unit gates onto the ungated clock, on small designs; and the same tests on three broken copies of the step, where each must fail |
 | `make synth` | Yosys synthesis to `build/gc_decoder/synth/gc_decoder.v` |
 | `make place` | Outline, rules, floorplan, grid, scan, placement to `build/gc_decoder/3_place.odb` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
