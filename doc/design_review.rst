@@ -459,3 +459,25 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        clock buffer beside it before the gate balance.
      - Run 21: 67 gates buffered; clock pins over 150 ps at tt 314 against
        446, setup after the tree +0.070 ns against -0.126 ns.
+   * - 40
+     - Gates inferred inside a lane leave the lane's registers up to 1.5 ns
+       apart, against lane paths of 11.4 to 11.6 ns in the 12.5 ns period.
+     - serious
+     - Open. Without them (run 22, a trial) the lane paths were within
+       0.06 ns after the tree, the lane gates' copies missed on their
+       enables by up to 1.90 ns, and the placement crossed the decision
+       macros; not taken.
+     - Run 22 (trial).
+   * - 41
+     - The port-register balance's gate copies did not converge: the same
+       registers got a copy of the copy on the same net in each pass, and
+       the pass then treated no other register.
+     - serious
+     - A copy that is still late moves up from its tap, less the tap's
+       delay, and the pass goes on with the other registers; the copies
+       follow the delay cells, as odb edits must.
+     - Run 22's tree stage showed the fault. A scratch session of the
+       repair stage on run 22's tree with the fix: a copy in pass 1, the
+       copy moved up in pass 2, worst port-register offset 0.701, 0.337
+       and 0.135 ns in passes 1 to 3 (run 22's stage: 0.70 ns after 8
+       passes).

@@ -310,6 +310,23 @@ with placement estimates unless the row names global routes.
      - 1,075
      - not run
      - 161,399 instances
+   * - 22, placement (trial)
+     - detailed placement, no inferred gates inside the lanes (not in
+       the committed flow)
+     - -0.395
+     - not read
+     - not run
+     - 12,796 (3 passes, no tree)
+     - not run
+     - 1,140,040 um2 cell area
+   * - 22, tree (trial)
+     - tree, gate outputs buffered, gate balance and repair
+     - -1.901
+     - not read
+     - +0.210 (ss), +0.065 (tt), +0.042 (ff)
+     - not run
+     - not run
+     - 159,662 instances
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -321,5 +338,5 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
 trial), ``19_flat_gates.rst`` (open, not routed),
 ``20_decision_right.rst`` (placement trial), ``21_gate_buffers.rst`` (open,
-not routed). Run 09 measured
+not routed), ``22_lane_gates.rst`` (trial). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

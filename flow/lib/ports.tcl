@@ -358,29 +358,6 @@ proc balance_port_registers {} {
             return
         }
 
-        # Late port registers behind a gate with no earlier net in its domain
-        # get a copy of the gate of their own, on an earlier net above it.
-        # Moving the gate itself took its whole domain along: on run 19 the
-        # move of u_lane_gate[12] for one port register put that lane's
-        # other gated registers 1.46 ns after its own, on the worst setup
-        # path after the tree. A copy computes the same gated clock.
-        if {[dict size $gates]} {
-            dict for {gate entries} $gates {
-                set entries [lsort -real -index 0 $entries]
-                lassign [lindex $entries [expr {[llength $entries] / 2}]] offset clock edge
-                set input [clock_input $gate]
-                set time [expr {[clock_arrival_at $input $clock $edge] - $offset + $::port_register_tolerance / 2}]
-                set net [clock_net_by $input $clock $edge $time]
-                if {$net eq "NULL"} {
-                    utl::warn FLW 81 "No earlier clock net above gate [$gate getName]."
-                    continue
-                }
-                set copy [port_register_gate $gate $net [lmap entry $entries {lindex $entry 3}]]
-                utl::report "Clock gate [$gate getName]: copy [$copy getName] on [$net getName] for [llength $entries] port registers."
-            }
-            continue
-        }
-
         # insert_buffer stops on parasitics that odb edits have left stale
         # (EST-0104), so delay cells go in ahead of the pin moves
         set changes 0
@@ -392,6 +369,48 @@ proc balance_port_registers {} {
                 incr changes
             }
         }
+
+        # Late port registers behind a gate with no earlier net in its domain
+        # get a copy of the gate of their own, on an earlier net above it.
+        # Moving the gate itself took its whole domain along: on run 19 the
+        # move of u_lane_gate[12] for one port register put that lane's
+        # other gated registers 1.46 ns after its own, on the worst setup
+        # path after the tree. A copy computes the same gated clock. A copy
+        # that is still late moves up itself, from its tap's input and less
+        # the tap's delay, since its domain is only those registers: on run
+        # 22 copies of copies on the same net gained nothing in seven
+        # passes. The rest of the pass goes on, since a copy moves no other
+        # register. The copies are odb edits, so they follow the delay
+        # cells.
+        set gate_changes 0
+        dict for {gate entries} $gates {
+            set entries [lsort -real -index 0 $entries]
+            lassign [lindex $entries [expr {[llength $entries] / 2}]] offset clock edge
+            set input [clock_input $gate]
+            set time [expr {[clock_arrival_at $input $clock $edge] - $offset + $::port_register_tolerance / 2}]
+            set copied [string match port_register_gate_* [$gate getName]]
+            set from $input
+            set tap [net_driver [$input getNet]]
+            if {$copied && $tap ne "NULL" && [string match port_register_tap_* [[$tap getInst] getName]]} {
+                set from [buffer_input [$tap getInst]]
+                set time [expr {$time - [clock_arrival_at $input $clock $edge] + [clock_arrival_at $from $clock $edge]}]
+            }
+            set net [clock_net_by $from $clock $edge $time]
+            if {$net eq "NULL"} {
+                utl::warn FLW 81 "No earlier clock net above gate [$gate getName]."
+                continue
+            }
+            if {$copied} {
+                tap_clock_net $input $net
+                incr gate_changes
+                utl::report "Clock gate copy [$gate getName] moved up to [$net getName]."
+            } else {
+                set copy [port_register_gate $gate $net [lmap entry $entries {lindex $entry 3}]]
+                incr gate_changes
+                utl::report "Clock gate [$gate getName]: copy [$copy getName] on [$net getName] for [llength $entries] port registers."
+            }
+        }
+        incr changes $gate_changes
         foreach entry $moves {
             lassign $entry iterm net
             move_clock_pin $iterm $net
