@@ -339,10 +339,43 @@ Passes 2 and 3 ran partly beside a CI check at low priority, and pass 10
 beside two scratch global routings. Run 15's
 routing, from 470 overflow, was clean after 14 passes in 2 hours 37 minutes; this
 one starts from 1,383 and converges more slowly: 4 hours 48 minutes for
-twelve passes, with 1,325 violations left. It was still routing
-when this record was written. The router writes no database before it
-ends, so run 17 has no routed database or sign-off figures at this
-commit, and its global-route database is where the next routing starts.
+twelve passes, with 1,325 violations left, when the session's end stopped
+it.
+
+The routing was started again from the same global-route database at 12
+threads in the next session, beside the trials of runs 18 to 22 (3 threads
+each) and a CI check. It repeated the 8-thread passes' violation counts
+exactly, with these times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Passes
+     - Violations after the last
+     - Times of the passes
+   * - 1 to 5
+     - 95,815 to 11,707
+     - 15, 18, 17, 22 and 11 min
+   * - 6 to 10
+     - 7,529 to 3,175
+     - 8, 7, 9, 9 and 20 min
+   * - 11 and 12
+     - 2,037, 1,325
+     - 18 and 38 min
+   * - 13
+     - 1,251
+     - 47 min
+   * - 14
+     - 1,192
+     - 42 min
+
+After 14 passes and 4 hours 49 minutes the passes removed about 5% of the
+violations in 45 minutes each, so the routing was stopped in its
+fifteenth pass: it would not have ended within the session, and the
+router writes no database before it ends. Run 17 therefore has no routed
+database or sign-off figures, and the global routing of a floorplan that
+clears the junction is where the next routing starts.
 
 Incremental ECO trial
 =====================
@@ -363,8 +396,8 @@ change.
 Open
 ====
 
-- Detailed routing and sign-off (detailed routing in progress when this
-  was written).
+- Detailed routing and sign-off: the routing was stopped after 14 passes
+  at 1,192 violations, with no routed database.
 - Setup at ss: -1.18 ns on the global routes. The lane paths leave under
   1 ns of the period for skew, and the gate balance leaves domains up to
   1.04 ns off the clock's mean: a late nested gate has no earlier net in

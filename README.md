@@ -55,11 +55,12 @@ capacity where the legs meet, and more passes only detoured nets around
 it, clock nets among them (hold at ss -1.042 ns after 30 passes). On the
 global routes setup at ss is -1.182 ns and hold about -0.12 ns at each
 corner, after 105 hold delay cells and 2,361 antenna diodes.
-Detailed routing of that database (`make route`, restarted at 12 threads
-in this session) stood at 1,325 violations after twelve passes and 3 hours
-27 minutes (run 15: clean after 14 passes in 2 hours 37 minutes at 8
-threads), still routing when this was written, so run 17 has no routed or
-sign-off figures.
+Detailed routing of that database was at 1,325 violations after twelve
+passes and 4 hours 48 minutes at 8 threads (run 15: clean after 14 passes
+in 2 hours 37 minutes). Started again at 12 threads, it repeated those
+counts and stood at 1,192 after 14 passes and 4 hours 49 minutes, each late
+pass removing about 5% in 45 minutes, and was stopped: run 17 has no routed
+or sign-off figures.
 
 Runs 18 to 22 work on the two causes that run 17 left: the junction of the
 legs and the skew inside the lanes. None of them is routed.
@@ -83,9 +84,19 @@ legs and the skew inside the lanes. None of them is routed.
   global routes hold is +0.178, +0.024 and -0.017 ns at ss, tt and ff and
   setup -1.252 ns, with 1,075 overflow. The worst paths run inside a lane
   whose registers under different gates arrive 1.3 ns apart.
-- Run 22 (flow of run 21 with the lanes' inferred gates taken out in
-  synthesis, uncommitted trial) is described in the closing record below
-  the table when its tree stage has ended.
+- Run 22 ([runs/22_lane_gates.rst](runs/22_lane_gates.rst), a trial not in
+  the committed flow) keeps synthesis from inferring gates inside the
+  lanes. After the tree the lanes' own paths were within 0.06 ns, but the
+  lane gates' copies missed on their enables by up to 1.90 ns, and the
+  placement spread three lanes across the decision macros (12,796 overflow
+  in the placement probe, 16,754 on the global routes). Not taken; it
+  also showed that the port-register gate copies of run 21 did not
+  converge, which commit `22eb39f` fixes (checked in a scratch session of
+  the repair stage, not yet in a run).
+
+The figures in the table below are still run 15's, the last routed and
+signed-off run. Run 21's tree and global-route figures, at commit
+`759f8bb`, are the latest of the committed flow.
 
 The targets against the measured figures are given in the following table.
 
@@ -194,15 +205,16 @@ Open:
 - Global routing overflow where the legs meet: the decision macros leave
   about 200 um of met1 and met3 for the 500 nets between the legs, and
   1,383 overflow stays after three congestion passes (run 17). Detailed
-  routing resolves it slowly (run 17's first passes: 95,815, 67,077 and
-  64,271 violations, about 25 minutes each at 8 threads). Two floorplan
+  routing does not clear it in a session: run 17's stood at 1,192
+  violations after 14 passes and was stopped. Two floorplan
   trials did not help (runs 18 and 20): a blockage over the strip moved
   the cells into the channel between the macros, and moving the macros to
   the first band moved the wall, not the traffic. Placement decides how
   many nets cross: run 19's placement had 269 overflow in the same probe
   (run 17's 775), and its global routing 1,085. A floorplan that keeps
   every lane and the BCH unit on one side of the decision macros is the
-  next candidate; it changes the plan's regions.
+  next candidate; it changes the plan's regions. Run 22 (a synthesis
+  trial) showed the same crossing when three lanes spread past the macros.
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -261,11 +273,14 @@ Open:
 - Detailed routing of this block takes hours: run 15's was clean after 14
   passes in 2 hours 37 minutes at 8 threads (run 13: 28 passes, 3 hours
   17 minutes), and run 17's, from the junction's 1,383 overflow, was at
-  1,325 violations after twelve passes in 4 hours 48 minutes, still
-  routing when this was written.
+  1,325 violations after twelve passes in 4 hours 48 minutes and, run
+  again at 12 threads, at 1,192 after 14 passes in 4 hours 49 minutes,
+  when it was stopped for not converging.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
-  commit `f6efcf8` and 43 minutes 34 seconds on commit `a713eef`, run at
-  low priority beside a detailed routing, against an aim of 20 minutes.
+  commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef` and 38
+  minutes 26 seconds on commit `1f4b650` (all steps passed), the last two
+  beside a detailed routing at 8 and 12 threads, against an aim of 20
+  minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
 - Size: 86,052 synthesized cells with the lane change (80,726 before)
