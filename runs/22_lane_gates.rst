@@ -97,3 +97,21 @@ enable can reach. The trial is not taken while its placement crosses the
 decision macros. The junction of the legs is the first cause to remove:
 runs 18, 20 and 22 each changed which cells stand there, and each time
 global routing crossed the macros.
+
+Follow-up: run 23, placement density 0.70
+=========================================
+
+To test whether the lanes spread past the macros for lack of room, run 22's
+netlist and flow were placed again with ``place_density`` 0.70 instead of
+0.60 (build folder ``run23``, 4 threads) and probed the same way:
+
+- no lane register right of the decision macros (run 22: 123 of
+  ``u_lane[6]``, 115 of ``u_lane[7]``); 80 of ``u_lane[4]`` and 60 of
+  ``u_lane[6]`` between x 1,597 and 2,077 um, in the strip or channel;
+- overflow 2,792 in the probe (run 22: 12,796);
+- setup at ss after placement -1.286 ns (run 22: -0.395 ns) and -2.84 ns on
+  the probe's global routes with ideal clocks.
+
+A denser placement keeps the lanes on their side but costs over 0.9 ns of
+setup at placement, so density alone is no fix; the setting was not
+changed.

@@ -327,6 +327,14 @@ with placement estimates unless the row names global routes.
      - not run
      - not run
      - 159,662 instances
+   * - 23, placement (trial)
+     - run 22's netlist placed at density 0.70 (run 22's record)
+     - -1.286
+     - not read
+     - not run
+     - 2,792 (3 passes, no tree)
+     - not run
+     - not read
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
