@@ -277,10 +277,10 @@ Open:
   again at 12 threads, at 1,192 after 14 passes in 4 hours 49 minutes,
   when it was stopped for not converging.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
-  commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef` and 38
-  minutes 26 seconds on commit `1f4b650` (all steps passed), the last two
-  beside a detailed routing at 8 and 12 threads, against an aim of 20
-  minutes.
+  commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef`, 38
+  minutes 26 seconds on commit `1f4b650` and 36 minutes 10 seconds on
+  commit `26dcc4d` (all steps passed), the last three beside a detailed
+  routing or a placement trial, against an aim of 20 minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
 - Size: 86,052 synthesized cells with the lane change (80,726 before)
