@@ -15,7 +15,7 @@ OPENROAD_RUN   = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 
 # Detailed routing takes most of the run, and its result depends on the
 # thread count, which is therefore fixed.
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 # ----------------------------------------------------------------------------

@@ -119,15 +119,15 @@ set layer_adjustments {
 set clock_layers        {met3 met4}
 # Congestion passes of global routing. Most of the overflow lies where the
 # legs meet, at gcells of no capacity over the notch and over the upper
-# decision macro's edge, which no pass can clear. On run 17's tree the
-# passes instead ripped up and detoured the nets around it, clock nets
-# among them: hold at ss went from +0.028 ns after 3 passes to -0.598 ns
-# after 10 (the capture clock of u_collect.spec_wdata1 1.7 ns later) and
-# -1.042 ns after 30, and setup at ss from -1.108 to -1.262 and -2.202 ns,
-# while the overflow fell from 1,383 to 521 and 383. The hold repair on
-# the detoured routes then ran over 40 minutes without a pass. The rest is
-# left to the detailed router, as the notch corner's overflow was before.
-set congestion_passes   3
+# decision macro's edge. On run 17's tree 30 passes detoured nets around
+# it, clock nets among them, and the resizer's hold repair on those routes
+# ran over 40 minutes without a pass, so 3 passes were kept and the rest
+# passed to the detailed router, which did not clear it (run 17: 1,192
+# violations after 14 passes). Hold on the global routes is now mended by
+# delay cells. On run 21's tree 30 passes left 384 overflow against 1,075
+# after 3, for setup at ss of -1.379 against -0.978 ns and hold of -0.844,
+# -0.591 and -0.445 ns at ss, tt and ff before the mending (run 24).
+set congestion_passes   30
 
 # The notch corner's overflow is passed to the detailed router
 set allow_congestion    1
