@@ -481,3 +481,34 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        copy moved up in pass 2, worst port-register offset 0.701, 0.337
        and 0.135 ns in passes 1 to 3 (run 22's stage: 0.70 ns after 8
        passes).
+   * - 42
+     - The placer spreads lane cells into the strip above the decision
+       macros, into their channel and past them (run 19: 243 of lane 9's
+       727 named registers at x above 1,597 um), and every net between
+       the legs then crosses there.
+     - serious
+     - Open. A fence for the units right of the junction was tried two
+       ways: the placer's exclusive region counted every macro and the
+       notch against the region's area (target density -0.15, divergence),
+       and moving the cells across after placement raised the wire length
+       by 37% and left 203,331 overflow. Neither was kept.
+     - Run 24, trials a to d.
+   * - 43
+     - Three congestion passes left 1,075 overflow on run 21's tree, and a
+       detailed routing from 1,383 did not converge (run 17).
+     - serious
+     - Global routing runs 30 passes (384 overflow); the hold misses that
+       the detours bring are mended by delay cells on the global routes.
+     - Run 24: 363 delay cells, hold -0.024 / -0.124 / -0.127 ns at ss,
+       tt and ff after antenna repair.
+   * - 44
+     - A late clock gate already on a tap of its own moved up from the tap
+       and got a new tap, whose delay took back what the move gained: on
+       run 21's tree 53 gates were still off by up to 0.45 ns after six
+       passes.
+     - serious
+     - Such a gate moves up from its tap's input, less the tap's delay, as
+       the port-register gate copies do.
+     - Scratch session of the repair stage on run 21's tree: 23 gates off
+       after six passes, domain means from -0.162 to +0.305 ns about the
+       clock's mean after the balance; run 25.

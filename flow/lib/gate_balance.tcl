@@ -106,10 +106,20 @@ proc balance_clock_gates {} {
                 incr total_delayed
             }
         }
+        # A gate already on a tap of its own moves up from the tap's input,
+        # less the tap's delay, since the new tap brings that delay again:
+        # on run 21's tree 53 gates stayed 0.45 ns late after six passes,
+        # each pass's gain spent on the next tap.
         foreach entry $late {
             lassign $entry gate input offset clock edge
             set time [expr {[clock_arrival_at $input $clock $edge] - $offset + $tolerance / 2}]
-            set net [clock_net_by $input $clock $edge $time]
+            set from $input
+            set tap [net_driver [$input getNet]]
+            if {$tap ne "NULL" && [string match port_register_tap_* [[$tap getInst] getName]]} {
+                set from [buffer_input [$tap getInst]]
+                set time [expr {$time - [clock_arrival_at $input $clock $edge] + [clock_arrival_at $from $clock $edge]}]
+            }
+            set net [clock_net_by $from $clock $edge $time]
             if {$net eq "NULL"} {
                 utl::warn FLW 83 "No earlier clock net above gate [$gate getName], [format %.3f [expr {$offset * 1e9}]] ns late."
                 continue
