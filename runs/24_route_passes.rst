@@ -83,9 +83,9 @@ tree, as for runs 18 and 20.
      - -78.11 ns
 
 The worst path of trial d ran through lane 9's cells on both sides of the
-fence's edge, 40 of them alternating between x = 1,395 and 1,750 um. A
-placement this far from the placer's own cannot be repaired afterwards.
-Neither change was kept. A fence needs a placer whose regions count only
+fence's edge, 40 of them alternating between x = 1,395 and 1,750 um. The
+timing repair of the placement stage was not run on it. Neither change was
+kept. A fence needs a placer whose regions count only
 their own fixed cells, or lanes whose cells the placer keeps to the left
 without it.
 

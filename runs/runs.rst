@@ -335,6 +335,41 @@ with placement estimates unless the row names global routes.
      - 2,792 (3 passes, no tree)
      - not run
      - not read
+   * - 24, placement (trials a to c)
+     - run 19's netlist, the placer's exclusive region for the units right
+       of the junction; diverged (``GPL-0307``) or stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - 24, placement (trial d)
+     - run 19's placement with the cells moved across the fence's edge
+       and legalized by side (run 24's record)
+     - -78.11
+     - -26,248.77
+     - not run
+     - 203,331 (3 passes, no tree)
+     - not run
+     - not read
+   * - 24, global routes
+     - run 21's tree, 30 congestion passes, hold mending, antenna repair
+     - -2.150
+     - not read
+     - -0.127
+     - 384
+     - routing started
+     - 161,650 cells
+   * - 25, global routes
+     - run 21's tree, late gates moved up from their own tap, 30
+       congestion passes, hold mending, antenna repair
+     - -1.815
+     - not read
+     - -0.031
+     - 424
+     - not run
+     - 161,797 cells
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -346,5 +381,5 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
 trial), ``19_flat_gates.rst`` (open, not routed),
 ``20_decision_right.rst`` (placement trial), ``21_gate_buffers.rst`` (open,
-not routed), ``22_lane_gates.rst`` (trial). Run 09 measured
+not routed), ``22_lane_gates.rst`` (trial), ``24_route_passes.rst`` (open), ``25_gate_taps.rst`` (open, not routed). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.

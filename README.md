@@ -94,6 +94,30 @@ legs and the skew inside the lanes. None of them is routed.
   converge, which commit `22eb39f` fixes (checked in a scratch session of
   the repair stage, not yet in a run).
 
+Run 24 ([runs/24_route_passes.rst](runs/24_route_passes.rst)) first tried
+a fence that keeps the lanes left of the decision macros and the units
+right of the junction inside, in four placement trials. The placer's own
+regions count every macro and the notch against the region (a target
+density of -0.15, and the placement diverged), and moving the cells
+across after placement raised the wire length by 37%. Neither was kept.
+It then routed run 21's tree globally with 30 congestion passes (commit
+`97c9ef5`): 384 overflow against 1,075 after 3 passes, setup at ss
+-2.150 ns and hold -0.024, -0.124 and -0.127 ns at ss, tt and ff after
+363 hold delay cells and 2,497 antenna diodes. The worst path is again
+inside lane 9, with 1.26 ns between its gated domains. Its detailed
+routing runs at 12 threads (94,090 violations after the first pass,
+62,666 after the second).
+
+Run 25 ([runs/25_gate_taps.rst](runs/25_gate_taps.rst), commit `4c2a011`)
+repeats the tree repair and global routing on run 21's tree with a fix to
+the gate balance: a late gate already on a tap of its own moved up and
+took a new tap, whose delay took back the gain, so 53 gates stayed up to
+0.45 ns off. With the fix 23 gates are off after the last pass, and at
+the end of the global route stage setup at ss is -1.815 ns (run 24:
+-2.150 ns) and hold +0.101, +0.008 and -0.031 ns, with 424 overflow. The
+gated domains inside a lane still lie up to 0.74 ns apart there. Run 25
+is not routed.
+
 The figures in the table below are still run 15's, the last routed and
 signed-off run. Run 21's tree and global-route figures, at commit
 `759f8bb`, are the latest of the committed flow.
