@@ -171,5 +171,52 @@ its last pass with gates off by more than its 0.2 ns tolerance.
 Detailed routing
 ================
 
-Started at 21:18 on 12 threads from the stage's database. Its passes are
-recorded below as they end.
+Detailed routing (``make route``, 12 threads) started at 21:18 from the
+stage's database. Its passes left the following violations, with the time
+of each pass from the router's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pass
+     - Violations
+     - Time
+   * - 1
+     - 94,090
+     - 15 min 14 s
+   * - 2
+     - 62,666
+     - 15 min 47 s
+   * - 3
+     - 59,191
+     - 12 min 57 s
+   * - 4
+     - 19,586
+     - 18 min 59 s
+   * - 5
+     - 7,149
+     - 8 min 55 s
+   * - 6
+     - 3,905
+     - 6 min 53 s
+   * - 7
+     - 2,797
+     - 5 min 29 s
+   * - 8
+     - 2,425
+     - 6 min 11 s
+   * - 9
+     - 2,137
+     - 6 min 12 s
+   * - 10
+     - 1,983
+     - 11 min 44 s
+
+Run 17's routing, from 1,383 overflow at 8 threads, stood at 3,175
+violations after ten passes and 3 hours 33 minutes; this one stood at
+1,983 after 1 hour 48 minutes. The overflow left after global routing lies
+where the strip above the upper decision macro meets the notch: 329 of
+the 432 nets through the congested gcells between x = 1,500 and 1,900 um
+and y = 800 and 1,250 um have no pin in the short leg, so they are the
+strip's own nets, pushed up into the notch's gcells of no capacity.
