@@ -214,7 +214,7 @@ of each pass from the router's log.
      - 11 min 44 s
 
 Run 17's routing, from 1,383 overflow at 8 threads, stood at 3,175
-violations after ten passes and 3 hours 33 minutes; this one stood at
+violations after ten passes and 3 hours 44 minutes; this one stood at
 1,983 after 1 hour 48 minutes. The overflow left after global routing lies
 where the strip above the upper decision macro meets the notch: 329 of
 the 432 nets through the congested gcells between x = 1,500 and 1,900 um
