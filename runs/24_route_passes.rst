@@ -89,6 +89,32 @@ kept. A fence needs a placer whose regions count only
 their own fixed cells, or lanes whose cells the placer keeps to the left
 without it.
 
+Trial e: one wide decision channel
+----------------------------------
+
+Trial e kept every cell free and moved ``u_decision1`` up until its top
+edge met the long leg's top, so that the strip above it closed and the
+channel between the decision macros became 181.5 um wide (flow of commit
+``620e930`` with ``decision_channel`` raised, run 19's netlist, 3
+threads). The channel filled, and global routing crossed both macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 19 placement
+     - Trial e
+   * - Setup at ss after placement
+     - +0.251 ns
+     - +0.037 ns
+   * - Overflow, 3 passes (gcells of no capacity)
+     - 269 (95)
+     - 5,796 (4,691; met1 4,516)
+   * - Setup at ss on the global routes (ideal clocks)
+     - -0.67 ns
+     - -1.03 ns
+
 Thirty congestion passes
 ========================
 

@@ -353,6 +353,15 @@ with placement estimates unless the row names global routes.
      - 203,331 (3 passes, no tree)
      - not run
      - not read
+   * - 24, placement (trial e)
+     - run 19's netlist, the upper decision macro at the leg's top, one
+       channel of 181.5 um
+     - -1.03
+     - -33.41
+     - not run
+     - 5,796 (3 passes, no tree)
+     - not run
+     - not read
    * - 24, global routes
      - run 21's tree, 30 congestion passes, hold mending, antenna repair
      - -2.150
