@@ -491,8 +491,11 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        ways: the placer's exclusive region counted every macro and the
        notch against the region's area (target density -0.15, divergence),
        and moving the cells across after placement raised the wire length
-       by 37% and left 203,331 overflow. Neither was kept.
-     - Run 24, trials a to d.
+       by 37% and left 203,331 overflow. One channel of 181.5 um
+       filled and was crossed (5,796), and blockages over the strip and
+       the channel sent the coset unit and part of the feed across the
+       macros (572, against 269 without). None was kept.
+     - Run 24, trials a to f.
    * - 43
      - Three congestion passes left 1,075 overflow on run 21's tree, and a
        detailed routing from 1,383 did not converge (run 17).

@@ -115,6 +115,38 @@ threads). The channel filled, and global routing crossed both macros.
      - -0.67 ns
      - -1.03 ns
 
+Trial f: strip and channel blocked
+----------------------------------
+
+Trial f kept the plan's macro positions and put soft placement blockages
+over both the strip above ``u_decision1`` and the channel between the
+decision macros (same flow and netlist as trial e). Every lane stayed
+left of the macros (lane 9: 719 of 727 named cells, against 484 in run
+19), but the coset unit went right of them and the feed split (89 of its
+205 registers right of x = 2,077 um), and their nets crossed the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 19 placement
+     - Trial f
+   * - Setup at ss after placement
+     - +0.251 ns
+     - +0.053 ns
+   * - Overflow, 3 passes (gcells of no capacity)
+     - 269 (95)
+     - 572 (393, over the decision macros)
+   * - Setup at ss on the global routes (ideal clocks)
+     - -0.67 ns
+     - -1.18 ns
+
+Trial f clears the notch corner but moves the crossing onto the macros, so
+it was not taken either. Keeping the coset unit and the feed's decision
+port beside the macros' port-0 edges, with the lanes kept out, is what
+it leaves to try.
+
 Thirty congestion passes
 ========================
 

@@ -362,6 +362,15 @@ with placement estimates unless the row names global routes.
      - 5,796 (3 passes, no tree)
      - not run
      - not read
+   * - 24, placement (trial f)
+     - run 19's netlist, soft blockages over the strip and the decision
+       channel
+     - -1.18
+     - -34.51
+     - not run
+     - 572 (3 passes, no tree)
+     - not run
+     - not read
    * - 24, global routes
      - run 21's tree, 30 congestion passes, hold mending, antenna repair
      - -2.150
