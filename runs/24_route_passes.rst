@@ -270,10 +270,21 @@ of each pass from the router's log.
    * - 10
      - 1,983
      - 11 min 44 s
+   * - 11
+     - 1,325
+     - 19 min 0 s
+   * - 12
+     - 1,000
+     - 26 min 47 s
+   * - 13
+     - 621
+     - 22 min 13 s
 
 Run 17's routing, from 1,383 overflow at 8 threads, stood at 3,175
 violations after ten passes and 3 hours 44 minutes; this one stood at
-1,983 after 1 hour 48 minutes. The overflow left after global routing lies
+1,983 after 1 hour 48 minutes, and 621 after thirteen passes and 2 hours
+57 minutes (run 17: 1,192 after fourteen). The routing was still running
+when this record was written, with no routed database yet. The overflow left after global routing lies
 where the strip above the upper decision macro meets the notch: 329 of
 the 432 nets through the congested gcells between x = 1,500 and 1,900 um
 and y = 800 and 1,250 um have no pin in the short leg, so they are the

@@ -105,8 +105,15 @@ It then routed run 21's tree globally with 30 congestion passes (commit
 -2.150 ns and hold -0.024, -0.124 and -0.127 ns at ss, tt and ff after
 363 hold delay cells and 2,497 antenna diodes. The worst path is again
 inside lane 9, with 1.26 ns between its gated domains. Its detailed
-routing runs at 12 threads (94,090 violations after the first pass,
-62,666 after the second).
+routing at 12 threads went from 94,090 violations after the first pass
+to 621 after the thirteenth, in 2 hours 57 minutes (run 17: 1,192 after
+fourteen passes in 4 hours 49 minutes, stopped), and was still running
+at this commit, so run 24 has no routed database or sign-off figures.
+Two more placement trials of the junction were not taken: one channel of
+181.5 um between the decision macros filled and was crossed (5,796
+overflow in the placement probe, against 269), and soft blockages over
+the strip and the channel kept every lane left but sent the coset unit
+and part of the feed across the macros (572).
 
 Run 25 ([runs/25_gate_taps.rst](runs/25_gate_taps.rst), commit `4c2a011`)
 repeats the tree repair and global routing on run 21's tree with a fix to
@@ -226,7 +233,11 @@ Open:
   whole gate: setup after the tree is +0.070 ns (run 21), but -1.252 ns
   on the global routes, again inside a lane, 11.38 ns of logic and wire
   with 1.31 ns between the lane's gated domains.
-- Global routing overflow where the legs meet: the decision macros leave
+- Global routing overflow where the legs meet (from run 24, 30
+  congestion passes leave 384 of it, against 1,075 after 3, and detailed
+  routing converges further than before; six more placement trials of a
+  fence or of the decision channel did not help, run 24's record):
+  the decision macros leave
   about 200 um of met1 and met3 for the 500 nets between the legs, and
   1,383 overflow stays after three congestion passes (run 17). Detailed
   routing does not clear it in a session: run 17's stood at 1,192
@@ -299,12 +310,14 @@ Open:
   17 minutes), and run 17's, from the junction's 1,383 overflow, was at
   1,325 violations after twelve passes in 4 hours 48 minutes and, run
   again at 12 threads, at 1,192 after 14 passes in 4 hours 49 minutes,
-  when it was stopped for not converging.
+  when it was stopped for not converging. Run 24's, from 384 overflow at
+  12 threads, stood at 621 after 13 passes in 2 hours 57 minutes.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
   commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef`, 38
   minutes 26 seconds on commit `1f4b650` and 36 minutes 10 seconds on
-  commit `26dcc4d` (all steps passed), the last three beside a detailed
-  routing or a placement trial, against an aim of 20 minutes.
+  commit `26dcc4d` and 31 minutes 7 seconds on commit `620e930` (all
+  steps passed), the last four beside a detailed routing or a placement
+  trial, against an aim of 20 minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
 - Size: 86,052 synthesized cells with the lane change (80,726 before)
