@@ -232,7 +232,14 @@ Open:
   slow gate outputs and stopped the port-register balance from moving a
   whole gate: setup after the tree is +0.070 ns (run 21), but -1.252 ns
   on the global routes, again inside a lane, 11.38 ns of logic and wire
-  with 1.31 ns between the lane's gated domains.
+  with 1.31 ns between the lane's gated domains. With 30 congestion
+  passes the global route stage ends at -2.150 ns (run 24), and -1.815 ns
+  once late gates move up from their own tap (run 25), where a lane's
+  gated domains still lie up to 0.74 ns apart and some slow cells wait
+  for the ECO stage's slew repair. After the tree setup is +0.061 ns,
+  short of the +0.5 ns that the closure plan asks of the tree alone, so
+  the lane's `label` and `spectrum_code` paths need the RTL retiming that
+  it names; that change is not started.
 - Global routing overflow where the legs meet (from run 24, 30
   congestion passes leave 384 of it, against 1,075 after 3, and detailed
   routing converges further than before; six more placement trials of a
