@@ -237,9 +237,9 @@ Open:
   once late gates move up from their own tap (run 25), where a lane's
   gated domains still lie up to 0.74 ns apart and some slow cells wait
   for the ECO stage's slew repair. After the tree setup is +0.061 ns,
-  short of the +0.5 ns that the closure plan asks of the tree alone, so
-  the lane's `label` and `spectrum_code` paths need the RTL retiming that
-  it names; that change is not started.
+  short of the +0.5 ns that routing has taken since run 12, so the lane's
+  `label` and `spectrum_code` paths need an RTL retiming or an added
+  stage; that change is not started.
 - Global routing overflow where the legs meet (from run 24, 30
   congestion passes leave 384 of it, against 1,075 after 3, and detailed
   routing converges further than before; six more placement trials of a
