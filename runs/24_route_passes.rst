@@ -279,11 +279,18 @@ of each pass from the router's log.
    * - 13
      - 621
      - 22 min 13 s
+   * - 14
+     - 512
+     - 25 min 45 s
+   * - 15
+     - 397
+     - 24 min 32 s
 
 Run 17's routing, from 1,383 overflow at 8 threads, stood at 3,175
 violations after ten passes and 3 hours 44 minutes; this one stood at
-1,983 after 1 hour 48 minutes, and 621 after thirteen passes and 2 hours
-57 minutes (run 17: 1,192 after fourteen). The routing was still running
+1,983 after 1 hour 48 minutes, 621 after thirteen passes and 2 hours
+57 minutes (run 17: 1,192 after fourteen), and 397 after fifteen passes
+and 3 hours 47 minutes. The routing was still running
 when this record was written, with no routed database yet. The overflow left after global routing lies
 where the strip above the upper decision macro meets the notch: 329 of
 the 432 nets through the congested gcells between x = 1,500 and 1,900 um

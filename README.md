@@ -107,7 +107,8 @@ It then routed run 21's tree globally with 30 congestion passes (commit
 inside lane 9, with 1.26 ns between its gated domains. Its detailed
 routing at 12 threads went from 94,090 violations after the first pass
 to 621 after the thirteenth, in 2 hours 57 minutes (run 17: 1,192 after
-fourteen passes in 4 hours 49 minutes, stopped), and was still running
+fourteen passes in 4 hours 49 minutes, stopped), and 397 after the
+fifteenth in 3 hours 47 minutes. It was still running
 at this commit, so run 24 has no routed database or sign-off figures.
 Two more placement trials of the junction were not taken: one channel of
 181.5 um between the decision macros filled and was crossed (5,796
@@ -318,12 +319,12 @@ Open:
   1,325 violations after twelve passes in 4 hours 48 minutes and, run
   again at 12 threads, at 1,192 after 14 passes in 4 hours 49 minutes,
   when it was stopped for not converging. Run 24's, from 384 overflow at
-  12 threads, stood at 621 after 13 passes in 2 hours 57 minutes.
+  12 threads, stood at 397 after 15 passes in 3 hours 47 minutes.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
   commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef`, 38
   minutes 26 seconds on commit `1f4b650` and 36 minutes 10 seconds on
-  commit `26dcc4d` and 31 minutes 7 seconds on commit `620e930` (all
-  steps passed), the last four beside a detailed routing or a placement
+  commit `26dcc4d`, 31 minutes 7 seconds on commit `620e930` and 35
+  minutes 56 seconds on commit `6bc3baf` (all steps passed), the last five beside a detailed routing or a placement
   trial, against an aim of 20 minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
