@@ -285,13 +285,19 @@ of each pass from the router's log.
    * - 15
      - 397
      - 24 min 32 s
+   * - 16
+     - 372
+     - 22 min 0 s
 
 Run 17's routing, from 1,383 overflow at 8 threads, stood at 3,175
 violations after ten passes and 3 hours 44 minutes; this one stood at
 1,983 after 1 hour 48 minutes, 621 after thirteen passes and 2 hours
 57 minutes (run 17: 1,192 after fourteen), and 397 after fifteen passes
-and 3 hours 47 minutes. The routing was still running
-when this record was written, with no routed database yet. The overflow left after global routing lies
+and 3 hours 47 minutes. The sixteenth pass removed only 25 (372 after
+4 hours 9 minutes), at 22 minutes a pass with 16 passes of the limit of
+32 left, so the routing was stopped as not converging within the session.
+The router writes nothing before it ends, so run 24 has no routed
+database. The overflow left after global routing lies
 where the strip above the upper decision macro meets the notch: 329 of
 the 432 nets through the congested gcells between x = 1,500 and 1,900 um
 and y = 800 and 1,250 um have no pin in the short leg, so they are the

@@ -377,7 +377,7 @@ with placement estimates unless the row names global routes.
      - not read
      - -0.127
      - 384
-     - routing started
+     - 372 after 16 passes, stopped
      - 161,650 cells
    * - 25, global routes
      - run 21's tree, late gates moved up from their own tap, 30

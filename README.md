@@ -107,9 +107,10 @@ It then routed run 21's tree globally with 30 congestion passes (commit
 inside lane 9, with 1.26 ns between its gated domains. Its detailed
 routing at 12 threads went from 94,090 violations after the first pass
 to 621 after the thirteenth, in 2 hours 57 minutes (run 17: 1,192 after
-fourteen passes in 4 hours 49 minutes, stopped), and 397 after the
-fifteenth in 3 hours 47 minutes. It was still running
-at this commit, so run 24 has no routed database or sign-off figures.
+fourteen passes in 4 hours 49 minutes, stopped), and 372 after the
+sixteenth in 4 hours 9 minutes. That pass removed only 25, and the
+routing was stopped as not converging within the session, so run 24 has
+no routed database or sign-off figures.
 Two more placement trials of the junction were not taken: one channel of
 181.5 um between the decision macros filled and was crossed (5,796
 overflow in the placement probe, against 269), and soft blockages over
@@ -319,7 +320,8 @@ Open:
   1,325 violations after twelve passes in 4 hours 48 minutes and, run
   again at 12 threads, at 1,192 after 14 passes in 4 hours 49 minutes,
   when it was stopped for not converging. Run 24's, from 384 overflow at
-  12 threads, stood at 397 after 15 passes in 3 hours 47 minutes.
+  12 threads, stood at 372 after 16 passes in 4 hours 9 minutes and was
+  stopped: its last pass removed only 25.
 - CI time: `.ci/run` took 34 minutes 37 seconds on a clean clone of
   commit `f6efcf8`, 43 minutes 34 seconds on commit `a713eef`, 38
   minutes 26 seconds on commit `1f4b650` and 36 minutes 10 seconds on
