@@ -200,8 +200,9 @@ module gc_lane (
           5'd20: value = round_step(ROUND_EIGHT, TIE_EIGHT_WIDE, DECIDE_TOP);
           5'd21: begin
             value        = step_control(READ_BEST, OP_ROUND, PATTERN_FULL);
-            value.finish = 1'b1;
+            value.decide = DECIDE_FINAL;
           end
+          5'd22: value.finish = 1'b1;
           default: value = CONTROL_IDLE;
         endcase
       end
@@ -302,6 +303,10 @@ module gc_lane (
   // Level-3 winner of the first half
   logic signed [8:0] best_value;
   logic [3:0]        best_index;
+
+  // Level-3 half and sign of the last round
+  logic              final_high;
+  logic              final_a0;
 
   // Tournament bits: the lowest index bit of each butterfly's pair, then
   // the compares of the rounds on copies spaced two and four apart
@@ -428,12 +433,24 @@ module gc_lane (
   // ------------------------------------------------------------------------
 
   // The second adder gives the sums of the last stage in one step and the
-  // differences in the next
-  logic [3:0] code [8];
+  // differences in the next. Both are registered and coded a step later,
+  // to cut the quantizers off the adder path.
+  logic signed [8:0] quantize_value [8];
+  quantize_t         quantize_half;
+  logic [3:0]        code [8];
+
+  always_ff @(posedge clk) begin
+    quantize_half <= control.quantize;
+    if (control.quantize != QUANTIZE_NONE) begin
+      for (int i = 0; i < 8; i++) begin
+        quantize_value[i] <= second_sum[i];
+      end
+    end
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_quantizer
     gc_lane_quantizer u_quantizer (
-      .value (second_sum[i]),
+      .value (quantize_value[i]),
       .code  (code[i])
     );
   end
@@ -538,10 +555,10 @@ module gc_lane (
                           coefficients[12], coefficients[10], coefficients[9], coefficients[6],
                           coefficients[5], coefficients[3]};
       default: begin
-        if (compare[0]) begin
-          next_label = {4'd0, 1'b1, top_index, winner_negative[0]};
+        if (final_high) begin
+          next_label = {4'd0, 1'b1, top_index, final_a0};
         end else begin
-          next_label = {4'd0, 1'b0, best_index, winner_negative[0]};
+          next_label = {4'd0, 1'b0, best_index, final_a0};
         end
       end
     endcase
@@ -712,6 +729,10 @@ module gc_lane (
       end
       DECIDE_BEST:       best_index <= index_sixteen;
       DECIDE_BEST_VALUE: best_value <= work_value[0];
+      DECIDE_FINAL: begin
+        final_high <= compare[0];
+        final_a0   <= winner_negative[0];
+      end
       default: begin
       end
     endcase
@@ -719,7 +740,7 @@ module gc_lane (
 
     // Spectrum codes, half by half
     for (int i = 0; i < 8; i++) begin
-      case (control.quantize)
+      case (quantize_half)
         QUANTIZE_LOW_EVEN:  spectrum_code[8 * i +: 4]      <= code[i];
         QUANTIZE_LOW_ODD:   spectrum_code[8 * i + 4 +: 4]  <= code[i];
         QUANTIZE_HIGH_EVEN: spectrum_code[8 * i + 64 +: 4] <= code[i];

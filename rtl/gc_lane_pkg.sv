@@ -70,13 +70,15 @@ package gc_lane_pkg;
 
   // Registers taking a first-order decision. Best takes the level-3
   // index of the first half, and best value its winner a step later.
+  // Final takes the half and sign of the last level-3 round.
   typedef enum logic [2:0] {
     DECIDE_NONE       = 3'd0,
     DECIDE_FOUR       = 3'd1,
     DECIDE_EIGHT      = 3'd2,
     DECIDE_TOP        = 3'd3,
     DECIDE_BEST       = 3'd4,
-    DECIDE_BEST_VALUE = 3'd5
+    DECIDE_BEST_VALUE = 3'd5,
+    DECIDE_FINAL      = 3'd6
   } decide_t;
 
   // Spectrum code capture at level 3, sums then differences

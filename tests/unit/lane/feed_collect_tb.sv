@@ -20,7 +20,7 @@ module feed_collect_tb;
       2'd0:    return 12;
       2'd1:    return 25;
       2'd2:    return 26;
-      default: return 22;
+      default: return 23;
     endcase
   endfunction
 
