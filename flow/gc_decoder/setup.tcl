@@ -22,6 +22,15 @@ set outline_frozen      {3194.24 1996.48}
 set signal_layers       {met1 met4}
 set pin_layer_edge      {horizontal met3 vertical met2}
 
+# Placement estimate of signal wires, per um. The kit's platform takes met1
+# figures, and on run 25's global routes a 4% sample of signal nets (4,649)
+# carried a median of 1.43 times the wire capacitance that the placement
+# estimate gave them (1.63 on the worst lane path, which lost 1.3 ns of
+# setup there). The capacitance is scaled so that repair at placement and
+# after the tree sizes for the routed loads.
+set signal_wire_res     8.929e-04
+set signal_wire_cap     [expr {1.72375e-04 * 1.43}]
+
 # Reserved bands, as fractions of the die width, over the long leg
 set reserved_layer      met4
 set reserved_bands      {{0.75 0.85} {0.90 1.00}}

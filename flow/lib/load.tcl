@@ -58,6 +58,7 @@ proc read_constraints {} {
     read_sdc $::env(FUNC_SDC)
     set_dont_use $::dont_use
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -signal -resistance $::signal_wire_res -capacitance $::signal_wire_cap
     uplevel #0 [list source $::rules_dir/clock.tcl]
     set_wire_rc -clock -layer [lindex $::clock_trunk_layers 0]
     set_routing_layers -signal [join $::signal_layers -]
