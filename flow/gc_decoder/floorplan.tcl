@@ -94,20 +94,21 @@ if {$spectrum_right > $half_width} {
 place_macro_at $spectrum0 $core_left   $core_bottom R180
 place_macro_at $spectrum1 $spectrum_x1 $core_bottom MX
 
-# Decision buffer under the notch, beside the lanes, with both port-0 edges
-# facing the coset unit's channel. The pair sits on the bottom edge, by the
-# output unit, and a taller leg leaves room above it under the notch edge.
+# Decision buffer split across the junction, so that no macro pair walls
+# off the long leg where the legs meet. The lower macro sits on the bottom
+# edge beside the spectrum row with its port-0 data edge up, the upper one
+# in the short leg's bottom corner with its data edge down, and the coset
+# unit between them. The upper macro stands off the leg's right edge, where
+# its port-1 pins are tied off, by a channel that carries the input unit's
+# write nets up to the LLR row.
 lassign $decision_macros decision0 decision1
 lassign [macro_size $decision0] decision_width decision_height
-set decision_x [expr {max($half_width, $spectrum_right + $channel_active)}]
-set decision_gap [expr {min($decision_channel, $leg_top - $core_bottom - 2 * $decision_height)}]
-if {$decision_gap < $channel_active} {
-    utl::error FLW 5 "Decision channel of $decision_gap um is under $channel_active um."
-}
+set decision_x  [expr {$spectrum_right + $channel_active}]
+set decision1_x [expr {$leg_right - $decision_edge_channel - $decision_width}]
 place_macro_at $decision0 $decision_x $core_bottom MX
-place_macro_at $decision1 $decision_x [expr {$core_bottom + $decision_height + $decision_gap}] R0
+place_macro_at $decision1 $decision1_x $leg_top R0
 set decision_right [expr {$decision_x + $decision_width}]
-utl::report [format "Decision channel %.1f um" $decision_gap]
+utl::report [format "Decision macros %.1f um apart" [expr {$leg_top - $core_bottom - $decision_height}]]
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -125,6 +126,7 @@ proc soft_blockage {x0 y0 x1 y1} {
 
 soft_blockage $core_left $llr_bottom [expr {max($leg_right, $llr_right)}] $core_top
 soft_blockage $core_left $core_bottom $decision_x [expr {$core_bottom + $spectrum_height}]
+soft_blockage [expr {$decision1_x + $decision_width}] $leg_top $leg_right [expr {$leg_top + $decision_height}]
 
 # ----------------------------------------------------------------------------
 # Pins

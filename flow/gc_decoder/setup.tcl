@@ -59,7 +59,7 @@ set decision_macros     {u_decision0 u_decision1}
 # Channels in um
 set channel_active      40.0
 set channel_tied        20.0
-set decision_channel    90.0
+set decision_edge_channel 60.0
 set macro_halo          2.0
 
 # ----------------------------------------------------------------------------
