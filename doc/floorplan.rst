@@ -82,21 +82,27 @@ following table.
      - As ``u_spectrum0``
    * - ``u_decision0``
      - MX
-     - (1,597.12, 10.88)
-     - Under the notch, port 0 facing up into the coset channel
+     - (1,456.32, 10.88)
+     - Bottom edge beside the spectrum row, port 0 facing up onto the coset
+       unit
    * - ``u_decision1``
      - R0
-     - (1,597.12, 498.38)
-     - Port 0 facing down into the same channel
+     - (1,047.22, 987.36)
+     - Bottom corner of the short leg, port 0 facing down onto the coset
+       unit, 60 um from the leg's right edge
 
 The LLR row needs 20 + 683.1 + 40 + 683.1 + 20 = 1,446 um, and the short leg
 is 1,587 um wide, so the planned row fits. If a later netlist made the short
 leg narrower than the row, the script stacks the two LLR macros unrotated
-along the left edge instead. The channel between the decision macros is
-90 um wide and carries no blockage, because the coset unit is placed there.
-Every other macro channel gets a soft placement blockage. The lanes fill the
-left half of the long leg and the lower part of the short leg, between the
-spectrum and LLR macros.
+along the left edge instead. The decision macros lie 579 um apart across
+the junction of the legs, with the coset unit between them. Stacked under
+the notch, as first planned, they left 181 um of the long leg's height
+open where the legs meet, since the macros obstruct met1 to met4, and every
+net between the two halves of the logic crossed there (run 26). The 60 um
+between the upper decision macro and the short leg's right edge carries the
+input unit's write nets up to the LLR row. Every macro channel gets a soft
+placement blockage. The lanes fill the left half of the long leg and the
+lower part of the short leg, between the spectrum and LLR macros.
 
 3. Reserved Bands
 =================
@@ -138,10 +144,10 @@ The pins are placed by interface as listed in the following table.
    * - Interface
      - Edge
    * - ``ch_*``
-     - The notch's horizontal inner edge, between the decision macros and
-       the first band
+     - The notch's horizontal inner edge, over the span from the lower
+       decision macro's right edge to the first band
    * - ``out_*``
-     - Bottom edge, beside the output unit
+     - Bottom edge, over the same span, beside the output unit
    * - ``clk``, ``rst_*``, ``scan_*``
      - Left edge, ``clk`` at a quarter of the height, near the middle of the
        long leg

@@ -81,38 +81,40 @@ on met1 to met3, so the chip's met4 in a band runs over live block wiring.
 
 Every signal pin is a 1 um deep shape at the die edge. Pins on the
 horizontal edges are on met2, 0.14 um wide, and pins on the left edge on
-met3, 0.30 um tall. The position given is the centre of the pin's edge. Run 14
-did not change the pin settings, and its pins were not read.
+met3, 0.30 um tall. The position given is the centre of the pin's edge,
+read from run 26's floorplan database (commit ``85e528c``), where the lower
+decision macro's move to the spectrum row widened the span of the channel
+and stream pins.
 
 3.1 Channel input
 -----------------
 
 The channel pins lie on the notch's horizontal inner edge, facing the PHY,
-between the decision macros and the first band. They are given in the
+between the lower decision macro's right edge and the first band. They are given in the
 following table.
 
 ===============  ===  =====  ========  ======
 Port             Dir  Layer  x (um)    y (um)
 ===============  ===  =====  ========  ======
-``ch_clk``       in   met2   2,104.27  998.24
-``ch_valid``     in   met2   2,118.99  998.24
-``ch_ready``     out  met2   2,133.71  998.24
-``ch_data[0]``   in   met2   2,148.43  998.24
-``ch_data[1]``   in   met2   2,163.15  998.24
-``ch_data[2]``   in   met2   2,177.41  998.24
-``ch_data[3]``   in   met2   2,192.13  998.24
-``ch_data[4]``   in   met2   2,206.85  998.24
-``ch_data[5]``   in   met2   2,221.57  998.24
-``ch_data[6]``   in   met2   2,236.29  998.24
-``ch_data[7]``   in   met2   2,251.01  998.24
-``ch_data[8]``   in   met2   2,265.73  998.24
-``ch_data[9]``   in   met2   2,280.45  998.24
-``ch_data[10]``  in   met2   2,295.17  998.24
-``ch_data[11]``  in   met2   2,309.43  998.24
-``ch_data[12]``  in   met2   2,324.15  998.24
-``ch_data[13]``  in   met2   2,338.87  998.24
-``ch_data[14]``  in   met2   2,353.59  998.24
-``ch_data[15]``  in   met2   2,368.31  998.24
+``ch_clk``       in   met2   1,967.19  998.24
+``ch_valid``     in   met2   1,989.27  998.24
+``ch_ready``     out  met2   2,011.35  998.24
+``ch_data[0]``   in   met2   2,033.43  998.24
+``ch_data[1]``   in   met2   2,055.51  998.24
+``ch_data[2]``   in   met2   2,077.59  998.24
+``ch_data[3]``   in   met2   2,099.67  998.24
+``ch_data[4]``   in   met2   2,121.75  998.24
+``ch_data[5]``   in   met2   2,143.83  998.24
+``ch_data[6]``   in   met2   2,165.91  998.24
+``ch_data[7]``   in   met2   2,187.99  998.24
+``ch_data[8]``   in   met2   2,210.07  998.24
+``ch_data[9]``   in   met2   2,232.15  998.24
+``ch_data[10]``  in   met2   2,254.23  998.24
+``ch_data[11]``  in   met2   2,276.31  998.24
+``ch_data[12]``  in   met2   2,298.39  998.24
+``ch_data[13]``  in   met2   2,320.47  998.24
+``ch_data[14]``  in   met2   2,342.55  998.24
+``ch_data[15]``  in   met2   2,364.63  998.24
 ===============  ===  =====  ========  ======
 
 3.2 Output stream
@@ -124,41 +126,41 @@ are given in the following table.
 ================  ===  =====  ========  ======
 Port              Dir  Layer  x (um)    y (um)
 ================  ===  =====  ========  ======
-``out_ready``     in   met2   2,101.05    0.00
-``out_valid``     out  met2   2,108.87    0.00
-``out_last``      out  met2   2,116.69    0.00
-``out_data[0]``   out  met2   2,124.97    0.00
-``out_data[1]``   out  met2   2,132.79    0.00
-``out_data[2]``   out  met2   2,140.61    0.00
-``out_data[3]``   out  met2   2,148.89    0.00
-``out_data[4]``   out  met2   2,156.71    0.00
-``out_data[5]``   out  met2   2,164.53    0.00
-``out_data[6]``   out  met2   2,172.35    0.00
-``out_data[7]``   out  met2   2,180.63    0.00
-``out_data[8]``   out  met2   2,188.45    0.00
-``out_data[9]``   out  met2   2,196.27    0.00
-``out_data[10]``  out  met2   2,204.55    0.00
-``out_data[11]``  out  met2   2,212.37    0.00
-``out_data[12]``  out  met2   2,220.19    0.00
-``out_data[13]``  out  met2   2,228.47    0.00
-``out_data[14]``  out  met2   2,236.29    0.00
-``out_data[15]``  out  met2   2,244.11    0.00
-``out_data[16]``  out  met2   2,252.39    0.00
-``out_data[17]``  out  met2   2,260.21    0.00
-``out_data[18]``  out  met2   2,268.03    0.00
-``out_data[19]``  out  met2   2,276.31    0.00
-``out_data[20]``  out  met2   2,284.13    0.00
-``out_data[21]``  out  met2   2,291.95    0.00
-``out_data[22]``  out  met2   2,300.23    0.00
-``out_data[23]``  out  met2   2,308.05    0.00
-``out_data[24]``  out  met2   2,315.87    0.00
-``out_data[25]``  out  met2   2,323.69    0.00
-``out_data[26]``  out  met2   2,331.97    0.00
-``out_data[27]``  out  met2   2,339.79    0.00
-``out_data[28]``  out  met2   2,347.61    0.00
-``out_data[29]``  out  met2   2,355.89    0.00
-``out_data[30]``  out  met2   2,363.71    0.00
-``out_data[31]``  out  met2   2,371.53    0.00
+``out_ready``     in   met2   1,962.13    0.00
+``out_valid``     out  met2   1,974.09    0.00
+``out_last``      out  met2   1,986.05    0.00
+``out_data[0]``   out  met2   1,998.01    0.00
+``out_data[1]``   out  met2   2,009.97    0.00
+``out_data[2]``   out  met2   2,021.93    0.00
+``out_data[3]``   out  met2   2,033.89    0.00
+``out_data[4]``   out  met2   2,045.85    0.00
+``out_data[5]``   out  met2   2,057.81    0.00
+``out_data[6]``   out  met2   2,069.77    0.00
+``out_data[7]``   out  met2   2,082.19    0.00
+``out_data[8]``   out  met2   2,094.15    0.00
+``out_data[9]``   out  met2   2,106.11    0.00
+``out_data[10]``  out  met2   2,118.07    0.00
+``out_data[11]``  out  met2   2,130.03    0.00
+``out_data[12]``  out  met2   2,141.99    0.00
+``out_data[13]``  out  met2   2,153.95    0.00
+``out_data[14]``  out  met2   2,165.91    0.00
+``out_data[15]``  out  met2   2,177.87    0.00
+``out_data[16]``  out  met2   2,189.83    0.00
+``out_data[17]``  out  met2   2,201.79    0.00
+``out_data[18]``  out  met2   2,213.75    0.00
+``out_data[19]``  out  met2   2,225.71    0.00
+``out_data[20]``  out  met2   2,237.67    0.00
+``out_data[21]``  out  met2   2,249.63    0.00
+``out_data[22]``  out  met2   2,261.59    0.00
+``out_data[23]``  out  met2   2,274.01    0.00
+``out_data[24]``  out  met2   2,285.97    0.00
+``out_data[25]``  out  met2   2,297.93    0.00
+``out_data[26]``  out  met2   2,309.89    0.00
+``out_data[27]``  out  met2   2,321.85    0.00
+``out_data[28]``  out  met2   2,333.81    0.00
+``out_data[29]``  out  met2   2,345.77    0.00
+``out_data[30]``  out  met2   2,357.73    0.00
+``out_data[31]``  out  met2   2,369.69    0.00
 ================  ===  =====  ========  ======
 
 3.3 Clock, resets and test
