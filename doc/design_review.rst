@@ -487,7 +487,8 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        727 named registers at x above 1,597 um), and every net between
        the legs then crosses there.
      - serious
-     - Open. A fence for the units right of the junction was tried two
+     - Closed by item 47. Before it a fence for the units right of the
+       junction was tried two
        ways: the placer's exclusive region counted every macro and the
        notch against the region's area (target density -0.15, divergence),
        and moving the cells across after placement raised the wire length
@@ -515,3 +516,33 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - Scratch session of the repair stage on run 21's tree: 23 gates off
        after six passes, domain means from -0.162 to +0.305 ns about the
        clock's mean after the balance; run 25.
+   * - 45
+     - Every repair before the global routes used the platform's met1 wire
+       estimate, which gave signal nets about two thirds of the routed
+       capacitance (median 1.43 times over 4,649 nets of run 25), so the
+       lane paths lost 1.3 ns of setup between the tree and the global
+       routes.
+     - serious
+     - Signal wires are estimated at 1.43 times the platform's met1
+       capacitance at every stage before the global routes.
+     - Run 25's tree read -1.18 ns with the scaled estimate against
+       -1.192 ns on its global routes; run 26.
+   * - 46
+     - The lanes' spectrum-code and level-3 label paths ran through the
+       whole butterfly and then the quantizer or the label select, the
+       worst endpoints on run 25's global routes (-1.815 and -1.730 ns).
+     - serious
+     - The quantizers code registered sums a step later, and the level-3
+       label is formed from two registered bits in an added finish step
+       (level-3 lane latency 23 cycles).
+     - Lane unit benches, four-state check, bench and mutants; run 26.
+   * - 47
+     - The decision macros stacked under the notch walled off the long leg
+       where the legs meet, leaving 181 um of its height for every net
+       between the halves of the logic (items 42 and 43).
+     - serious
+     - The pair is split across the junction: the lower macro beside the
+       spectrum row, the upper one in the short leg's bottom corner, 579 um
+       apart with the coset unit between them.
+     - Placement probe: 318 overflow, none at the junction, against 13,062
+       with the stacked pair on the same RTL and flow; run 26.

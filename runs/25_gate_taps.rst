@@ -97,3 +97,8 @@ target and gains 0.34 ns of setup and 0.1 to 0.15 ns of hold at the end of
 the global route stage, but the gated domains inside a lane still lie up
 to 0.74 ns apart on the global routes. The hold mending stopped at its
 limit of 400 cells with endpoints left under the margin.
+
+Detailed routing of run 25's global routes was started at 8 threads on
+the next day and stopped by hand after 16 minutes, inside its first pass,
+since the global routes still had 424 overflow and setup at ss missed by
+1.8 ns. Its wire and setup losses were then taken up in run 26.

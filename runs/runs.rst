@@ -388,6 +388,38 @@ with placement estimates unless the row names global routes.
      - 424
      - not run
      - 161,797 cells
+   * - 26 a, placement
+     - run 25's RTL, scaled wire estimate, stacked decision pair
+     - -0.364
+     - -3.144
+     - not read
+     - 3,372 (probe)
+     - not run
+     - 58.72% utilization
+   * - 26 stacked, placement
+     - lane retiming, scaled wire estimate, stacked decision pair
+     - -0.326
+     - -2.217
+     - not read
+     - 13,062 (probe)
+     - not run
+     - 59.14% utilization
+   * - 26 stacked, tree
+     - as above, after the tree stage's repair
+     - -2.744
+     - not read
+     - +0.030
+     - not run
+     - not run
+     - 169,739 cells
+   * - 26, placement
+     - lane retiming, scaled wire estimate, split decision pair
+     - -0.185
+     - -1.343
+     - not read
+     - 318 (probe)
+     - not run
+     - 58.99% utilization
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,
@@ -399,5 +431,6 @@ Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``17_gate_balance.rst`` (open), ``18_junction_strip.rst`` (placement
 trial), ``19_flat_gates.rst`` (open, not routed),
 ``20_decision_right.rst`` (placement trial), ``21_gate_buffers.rst`` (open,
-not routed), ``22_lane_gates.rst`` (trial), ``24_route_passes.rst`` (open), ``25_gate_taps.rst`` (open, not routed). Run 09 measured
+not routed), ``22_lane_gates.rst`` (trial), ``24_route_passes.rst`` (open), ``25_gate_taps.rst`` (open, not routed),
+``26_junction_split.rst`` (open). Run 09 measured
 synthesis alone and has no row. Sign-off figures are in ``signoff.csv``.
