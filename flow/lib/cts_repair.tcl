@@ -63,6 +63,7 @@ move_clock_cells_out_of_bands $band_clock_passes $band_clock_clearance_um
 buffer_input_ports
 detailed_placement
 estimate_parasitics -placement
+report_gate_offsets
 
 set report_file $report_dir/4_cts.rpt
 file delete $report_file
@@ -105,6 +106,7 @@ check_input_port_buffers
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_gate_offsets
 report_corner_slack $report_file
 set report [open $report_file a]
 puts $report "cells [llength [$block getInsts]]"

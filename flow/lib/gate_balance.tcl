@@ -49,6 +49,13 @@ proc balance_clock_gates {} {
     set total_moved 0
     set total_delayed 0
 
+    # Each pass takes half of every gate's offset. A move or a delay cell
+    # loads the nets above it and shifts the other gates there, and full
+    # steps swung back and forth: on run 26's tree the worst offset went
+    # from 0.37 ns in pass 3 to 0.57 in pass 4, and the last pass's changes
+    # left lane gates up to 1.2 ns late.
+    set step 0.5
+
     for {set pass 1} {$pass <= $::clock_gate_passes} {incr pass} {
         estimate_parasitics -placement
         set latencies [::clock_arrival::latencies $macros]
@@ -99,7 +106,7 @@ proc balance_clock_gates {} {
         set changes 0
         foreach entry $early {
             lassign $entry input offset
-            set cell [delay_cell_for [expr {-$offset}]]
+            set cell [delay_cell_for [expr {-$offset * $step}]]
             if {$cell ne ""} {
                 add_clock_delay $input $cell clock_gate_delay
                 incr changes
@@ -112,7 +119,7 @@ proc balance_clock_gates {} {
         # each pass's gain spent on the next tap.
         foreach entry $late {
             lassign $entry gate input offset clock edge
-            set time [expr {[clock_arrival_at $input $clock $edge] - $offset + $tolerance / 2}]
+            set time [expr {[clock_arrival_at $input $clock $edge] - $offset * $step + $tolerance / 2}]
             set from $input
             set tap [net_driver [$input getNet]]
             if {$tap ne "NULL" && [string match port_register_tap_* [[$tap getInst] getName]]} {
@@ -135,4 +142,27 @@ proc balance_clock_gates {} {
     }
     estimate_parasitics -placement
     utl::report "Clock gates balanced: $total_moved moved up the tree, $total_delayed delay cells."
+    report_gate_offsets
+}
+
+proc report_gate_offsets {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set worst 0.0
+    set off 0
+    dict for {clock pins} $latencies {
+        set sum 0.0
+        dict for {pin corners} $pins {
+            set sum [expr {$sum + [dict get $corners $::port_register_corner]}]
+        }
+        set mean [expr {$sum / [dict size $pins]}]
+        dict for {name times} [gate_domain_registers $latencies $clock] {
+            set offset [expr {[::tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            if {abs($offset) > $::port_register_tolerance} {
+                incr off
+            }
+        }
+    }
+    utl::report [format "Clock gates after the balance: worst domain offset %.3f ns, %d gates off" \
+        [expr {$worst * 1e9}] $off]
 }
