@@ -54,6 +54,7 @@ estimate_parasitics -global_routing
 set report_file $report_dir/5_1_global_route.rpt
 file delete $report_file
 report_corner_slack $report_file
+report_checks -path_delay min -corner slow -format full_clock_expanded -digits 3
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -123,6 +124,7 @@ if {$hold_repair_after_global_route} {
 global_connect
 estimate_parasitics -global_routing
 report_corner_slack $report_file
+report_checks -path_delay min -corner slow -format full_clock_expanded -digits 3
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -137,21 +139,50 @@ if {$antenna_repair_at_global_route} {
             $net setDoNotTouch 0
         }
     }
+    # Clock nets stay out of the repair. A diode or a jumper on a clock net
+    # slows its branch against the rest of the tree: on run 26's global
+    # routes the repair put 163 diodes on 102 clock nets, and setup at ss
+    # fell from -1.000 to -2.983 ns inside a lane. Special nets are skipped
+    # by the repair, so the clock nets are marked special for its duration.
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+            $net setSpecial
+            lappend clock_nets $net
+        }
+    }
     set before [llength [$block getInsts]]
     repair_antennas $diode_cell \
         -iterations $antenna_passes \
         -ratio_margin $antenna_margin \
         {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
-    utl::report "Antenna repair on the global routes: [expr {[llength [$block getInsts]] - $before}] diodes"
+    foreach net $clock_nets {
+        $net clearSpecial
+    }
+    utl::report "Antenna repair on the global routes: [expr {[llength [$block getInsts]] - $before}] diodes, [llength $clock_nets] clock nets left out"
 
     # The repair's own legalization put diodes beside padded cells (58
     # padding failures in check_placement on run 17), so the block is
     # legalized again with the padding and the moved nets routed again.
+    # Only the diodes move.
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"
+            && [[$inst getMaster] getName] ne $diode_cell} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental \
         -congestion_report_file $report_dir/5_1_congestion_antenna.rpt \
         {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -global_routing
+    report_corner_slack $report_file
 }
 global_connect
 check_placement -verbose
