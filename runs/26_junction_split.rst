@@ -110,15 +110,17 @@ estimate in every row.
      - 318
    * - e
      - As 26, with the platform's estimate for global placement
-     - (running)
-     - (running)
-     - (running)
+     - -0.296
+     - 56.58%
+     - 97
 
 Run 19's placement had 269 overflow in the same probe and run 17's 775.
 With the stacked pair the overflow lay over both decision macros, in the
 channel and at the notch corner. With the split pair none lies at the
 junction: 305 of the 318 are at gcells of no capacity over the upper LLR
 macro (x = 1,000 to 1,200 um, y = 1,400 to 1,800 um), on met4 and met2.
+Trial e, the same floorplan placed with the platform's estimate, left 97,
+also over the LLR macro, so the split holds for both placements.
 
 Trial b's partial blockage passed global placement but stopped the
 detailed placer (``DPL-0036``), which reads every blockage as a full one,
@@ -128,13 +130,131 @@ ss, tt and ff; the stacked trial's ended at -2.744 ns inside lane 9, whose
 registers the placement had spread over the junction. Both global routings
 were stopped for their placements' overflow.
 
-Figures
-=======
+Tree stage
+==========
 
-(Tree stage and global routing of run 26 follow.)
+The tree stage of commit ``85e528c`` (8 threads) ended at -1.596 ns of
+setup at ss, with hold at -0.078, -0.135 and -0.102 ns at ss, tt and ff
+after 262 hold buffers. The worst paths ran inside lane 12, from its own
+gate's registers (``read_odd``) to the work-value registers under an
+inferred gate, with the launch clock 1.87 ns after the capture clock: the
+gate balance had given lane 12's gate a delay cell of 0.89 ns in its last
+pass, which no later pass checked. Its passes swung back and forth
+(worst domain offset 1.05, 0.53, 0.37, 0.57, 0.47 and 0.45 ns), and after
+the stage the gates' domains lay from -0.48 to +1.21 ns about the clock's
+mean. Its global routing was stopped.
+
+Commit ``090903e`` makes each pass of the balance take half of every
+gate's offset, and reports the offsets after the balance and after the
+repair. The stage was run again from the same tree database (6 threads),
+and it is run 26's tree stage. The figures of both are given in the
+following table, at ss with the scaled estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Full steps (``85e528c``)
+     - Half steps (``090903e``)
+   * - Worst domain offset after the balance
+     - not reported
+     - 0.818 ns, 26 gates off
+   * - After the port-register balance and the repair
+     - 1.21 ns (read in a scratch session)
+     - 0.990 ns, 119 gates off
+   * - Setup at ss
+     - -1.596 ns
+     - -0.866 ns
+   * - Hold at ss, tt, ff
+     - -0.078, -0.135, -0.102 ns
+     - +0.245, +0.069, +0.031 ns
+   * - Cells
+     - 169,633
+     - 169,279
+
+Global routes
+=============
+
+The global route stage of commit ``090903e`` (8 threads, 30 congestion
+passes) left no overflow on any layer (run 25: 424), with 7,477 mm of
+wire. Its figures at ss after each step are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Setup (ns)
+     - Hold at ss, tt, ff (ns)
+   * - Global routing
+     - -0.985
+     - -0.437, -0.397, -0.352
+   * - 195 hold delay cells, incremental routing
+     - -1.000
+     - -1.340, -1.122, -0.910
+   * - Antenna repair (2,589 diodes, 53 jumpers)
+     - -2.983
+     - -1.236, -0.733, -0.507
+
+Two faults show. The hold mending made hold worse: the worst hold path
+after it runs along the scan chain from lane 11's ``spectrum_code`` to
+lane 10's, between two lane gates, and was not a violation before; its
+cause was not found. The antenna repair cost 2 ns of setup: 163 of its
+diodes sat on 102 clock nets, and the worst path afterwards has its launch
+clock behind ``delaybuf_81_clk``, a net of 58 loads (0.81 pF, 1.19 ns of
+slew) onto which the gate balance had moved taps, and a tap that drives
+0.26 pF of wire to lane 12's gate. Trial g took the diodes off the clock
+nets again and gave those nets jumpers instead: setup ended at -2.816 ns.
+Trial h, which became commit ``906ac2f``, keeps the clock nets out of the
+repair altogether (marked special while it runs) and legalizes only the
+diodes afterwards: 2,437 diodes, none on a clock net, and setup at the end
+of the stage -2.155 ns, hold -1.325, -1.109 and -0.905 ns. The repair of
+the signal nets still costs 1.16 ns of setup on lane 12's paths, for a
+cause not yet read.
+
+The figures at the end of run 26's global route stage (commit
+``906ac2f``, build folder ``run26h``) are given in the following table
+against run 25's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 26
+     - Run 25
+   * - Overflow
+     - 0
+     - 424
+   * - Setup at ss, first global routing
+     - -0.985 ns
+     - -1.192 ns
+   * - Setup at ss, end of stage
+     - -2.155 ns
+     - -1.815 ns
+   * - Hold at ss, tt, ff, end of stage
+     - -1.325, -1.109, -0.905 ns
+     - +0.101, +0.008, -0.031 ns
+   * - Hold delay cells
+     - 195
+     - 400 (the limit)
+   * - Antenna diodes
+     - 2,437
+     - 2,497
+   * - Cells
+     - 171,911
+     - 161,797
+
+The end-of-stage figures are worse than run 25's, by the hold mending's
+and the antenna repair's losses above; the routing itself is the first
+without overflow since the block grew to full size.
 
 Not run
 =======
 
 Detailed routing, the ECO stage, the final and sign-off were not run on
-run 26. Gate-level simulation and coverage were not run on the lane change.
+run 26: setup and hold on the global routes are too far off for a routing
+of about three hours to be worth its time. Gate-level simulation was not
+run on the lane change; CI's coverage step passed on it (commit
+``090903e``).

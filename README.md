@@ -127,9 +127,45 @@ the end of the global route stage setup at ss is -1.815 ns (run 24:
 gated domains inside a lane still lie up to 0.74 ns apart there. Run 25
 is not routed.
 
+Run 26 ([runs/26_junction_split.rst](runs/26_junction_split.rst), RTL of
+commit `1d82d64`, flow of commit `090903e` for the tree stage and of
+commit `906ac2f` for the global route stage) takes up three causes that
+earlier runs left:
+- The placement estimate gave signal nets about two thirds of their
+  routed capacitance (median 1.43 times over 4,649 nets of run 25), so
+  every repair before the global routes sized the lanes for light loads
+  and run 25 lost 1.3 ns of setup between the tree and the global routes.
+  Signal wires are now estimated at 1.43 times the platform's met1
+  capacitance (commit `81536fe`).
+- The lanes' `spectrum_code` and level-3 `label` paths ran through the
+  whole butterfly and then the quantizer or the label select. The
+  quantizers now code registered sums a step later, and the level-3
+  label comes from two registered bits in an added finish step (commit
+  `1d82d64`, level-3 lane latency 23 cycles).
+- The decision macros stacked under the notch walled off the long leg
+  where the legs meet. They are now split across the junction, 579 um
+  apart with the coset unit between them (commit `85e528c`). The
+  placement probe found 318 overflow, none at the junction, against
+  13,062 with the stacked pair on the same RTL and flow.
+
+Run 26's global routing has no overflow (run 25: 424), and setup at ss
+on the global routes is -0.985 ns before any repair there (run 25:
+-1.192 ns). The gate balance now takes half steps (commit `090903e`),
+which brought setup after the tree from -1.596 to -0.866 ns and hold
+there to +0.245, +0.069 and +0.031 ns at ss, tt and ff. The global route
+stage then loses timing in two steps: the hold mending left hold at
+-1.340 ns at ss, on a scan path between two lane gates, and the antenna
+repair took setup to -2.983 ns, 163 of its diodes on clock nets. With the
+clock nets kept out of the repair (commit `906ac2f`) the stage ends at
+-2.155 ns of setup and -1.325, -1.109 and -0.905 ns of hold at ss, tt and
+ff. The worst paths run inside lane 12, with the launch clock behind a
+gate-balance tap net of 58 loads and 1.19 ns of slew. Run 26 is not
+routed: setup and hold on its global routes are too far off for a
+detailed routing of about three hours.
+
 The figures in the table below are still run 15's, the last routed and
-signed-off run. Run 21's tree and global-route figures, at commit
-`759f8bb`, are the latest of the committed flow.
+signed-off run. Run 26's tree and global-route figures, at commits
+`090903e` and `906ac2f`, are the latest of the committed flow.
 
 The targets against the measured figures are given in the following table.
 
@@ -199,6 +235,19 @@ Closed:
   registers, proved equal to the earlier butterfly and quantizer by
   `tests/unit/lane/equiv.sh` and passed by the lane unit benches, the bench
   and the mutants (run 16's record).
+- Lane `label` and `spectrum_code` paths in the RTL (commit `1d82d64`):
+  registered quantizer inputs and a registered level-3 label, one cycle
+  at level 3 (lane latency 23 against the specification's 26),
+  `codeword_cycles` 1,167 and bench latency 1,615, 27 of 30 mutants and 19
+  of 20 control (`signoff run --only lock,design,bench,mutants`); lane
+  unit benches pass, and fail with the old latency.
+- Global routing overflow where the legs meet (from run 26): the
+  decision macros, stacked under the notch, left 181 um of the long leg's
+  height for every net between the halves of the logic, and runs 17 to
+  25 kept 384 to 1,383 overflow there. Split across the junction (commit
+  `85e528c`), they leave no overflow after 30 congestion passes. Runs
+  18, 20 and 24's trials, a strip blockage, the macros at the first band,
+  fences and one wide channel, had not helped.
 - Port registers (from run 14): after the tree each is brought within
   0.1 ns of the registers' mean arrival at ss by a delay cell or an earlier
   net of its own gated domain; every input is buffered and the buffers are
@@ -239,26 +288,13 @@ Open:
   once late gates move up from their own tap (run 25), where a lane's
   gated domains still lie up to 0.74 ns apart and some slow cells wait
   for the ECO stage's slew repair. After the tree setup is +0.061 ns,
-  short of the +0.5 ns that routing has taken since run 12, so the lane's
-  `label` and `spectrum_code` paths need an RTL retiming or an added
-  stage; that change is not started.
-- Global routing overflow where the legs meet (from run 24, 30
-  congestion passes leave 384 of it, against 1,075 after 3, and detailed
-  routing converges further than before; six more placement trials of a
-  fence or of the decision channel did not help, run 24's record):
-  the decision macros leave
-  about 200 um of met1 and met3 for the 500 nets between the legs, and
-  1,383 overflow stays after three congestion passes (run 17). Detailed
-  routing does not clear it in a session: run 17's stood at 1,192
-  violations after 14 passes and was stopped. Two floorplan
-  trials did not help (runs 18 and 20): a blockage over the strip moved
-  the cells into the channel between the macros, and moving the macros to
-  the first band moved the wall, not the traffic. Placement decides how
-  many nets cross: run 19's placement had 269 overflow in the same probe
-  (run 17's 775), and its global routing 1,085. A floorplan that keeps
-  every lane and the BCH unit on one side of the decision macros is the
-  next candidate; it changes the plan's regions. Run 22 (a synthesis
-  trial) showed the same crossing when three lanes spread past the macros.
+  short of the +0.5 ns that routing has taken since run 12. Run 26 made
+  the lane's `label` and `spectrum_code` change in the RTL and scaled the
+  placement estimate to the routed loads, and its global routes read
+  -0.985 ns before any repair there and -2.155 ns at the end of the
+  stage, after its hold mending and antenna repair (see run 26 above);
+  its worst paths run inside lane 12 with the launch clock 1.6 ns after
+  the capture clock.
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -330,7 +366,8 @@ Open:
   trial, against an aim of 20 minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
-- Size: 86,052 synthesized cells with the lane change (80,726 before)
+- Size: 88,011 synthesized cells with the lane retiming of run 26 (86,052
+  with the lane change of commit `faa6afa`, 80,726 before)
   against the planned 36,000.
 - Hand-off views (`make views`, checked by `make check-views` on run 13's
   final; not yet written from run 14's). The Liberty models carry no on-chip variation derate, so against
@@ -353,6 +390,14 @@ Known weaknesses, found by probes and not yet covered:
   close stalls measured 1,187 cycles on a pair that the committed workload
   does not count, so the worst interval may lie above 1,166.
 - The four-state probes cover registers with an asynchronous reset only.
+- After the lane retiming the mutants' run left one new survivor in
+  older lane logic (`eight_parity[4]` stuck at 1 in `gc_lane.sv`), which
+  earlier runs had proved equivalent; its proof log in that run was empty,
+  so it is counted as a survivor. By the schedule the eight-point decision
+  is never taken in the step right before a step that uses its choice.
+- On run 26's global routes the hold mending left hold worse than it found
+  it (-0.437 to -1.340 ns at ss), on a scan path between two lane gates,
+  for a cause not yet found.
 
 ## Use
 
