@@ -546,3 +546,33 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
        apart with the coset unit between them.
      - Placement probe: 318 overflow, none at the junction, against 13,062
        with the stacked pair on the same RTL and flow; run 26.
+   * - 48
+     - The gate balance took each gate's whole offset in every pass, and
+       the moves and delay cells shifted the other gates on the same nets,
+       so the passes swung: on run 26's tree a last-pass delay cell left
+       lane 12's gate 1.0 ns late, and setup after the tree was -1.596 ns.
+     - serious
+     - Each pass takes half of every gate's offset, and the offsets are
+       reported after the balance and after the repair.
+     - Run 26's tree database: setup after the stage -0.866 ns, hold
+       +0.245, +0.069 and +0.031 ns at ss, tt and ff.
+   * - 49
+     - The antenna repair on the global routes put diodes and jumpers on
+       clock nets (163 diodes on 102 nets of run 26), which slowed their
+       branches: setup at ss fell from -1.000 to -2.983 ns.
+     - serious
+     - Clock nets are marked special while the repair runs, which it
+       skips, and only the diodes move in the legalization after it.
+       The signal nets' repair still costs 1.16 ns on lane 12's paths,
+       for a cause not yet read; open.
+     - Run 26's global routes: 2,437 diodes, none on a clock net, setup
+       -2.155 ns at the end of the stage.
+   * - 50
+     - The hold mending on the global routes left hold worse than it found
+       it (-0.437 to -1.340 ns at ss on run 26), on a scan path between
+       two lane gates that was not a violation before.
+     - serious
+     - Open. No mending cell sits on a clock pin (read on run 26's
+       database); the worst hold path is now logged before and after the
+       mending.
+     - Run 26's global route stage log.

@@ -173,6 +173,14 @@ following table, at ss with the scaled estimate.
      - 169,633
      - 169,279
 
+The tree stage's database, as the stage drew it, is shown below: the
+lanes fill the long leg's left half and run on across the junction
+between the lower decision macro and the upper one, in the short leg's
+corner.
+
+.. image:: ../doc/figures/run26_tree_stage.png
+   :width: 100%
+
 Global routes
 =============
 

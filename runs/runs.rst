@@ -420,6 +420,24 @@ with placement estimates unless the row names global routes.
      - 318 (probe)
      - not run
      - 58.99% utilization
+   * - 26, tree
+     - half-step gate balance (commit ``090903e``), after the stage's
+       repair
+     - -0.866
+     - not read
+     - +0.031
+     - not run
+     - not run
+     - 169,279 cells
+   * - 26, global routes
+     - clock nets out of the antenna repair (commit ``906ac2f``), 30
+       congestion passes, hold mending, antenna repair
+     - -2.155 (-0.985 before repair)
+     - not read
+     - -0.905
+     - 0
+     - not run
+     - 171,911 cells
 
 Records: ``01_trial_synthesis.rst``, ``02_mutant_baseline.rst``,
 ``03_placement_stall.rst``, ``04_first_placement.rst``,

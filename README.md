@@ -163,6 +163,8 @@ gate-balance tap net of 58 loads and 1.19 ns of slew. Run 26 is not
 routed: setup and hold on its global routes are too far off for a
 detailed routing of about three hours.
 
+![Run 26 after the tree stage, with the decision macros split across the junction, written by the tree stage](doc/figures/run26_tree_stage.png)
+
 The figures in the table below are still run 15's, the last routed and
 signed-off run. Run 26's tree and global-route figures, at commits
 `090903e` and `906ac2f`, are the latest of the committed flow.
