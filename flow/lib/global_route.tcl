@@ -188,6 +188,23 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Final routing
+# ----------------------------------------------------------------------------
+
+# The incremental rounds above reroute the nets that they touch, and some
+# came back with long detours: on run 26 the clock net of clkbuf_gate_37,
+# whose loads lie 280 um apart, ran up into the short leg and back, and a
+# buffer behind it took 1.87 ns, which left hold at -1.340 ns at ss and
+# setup at -2.155 ns. A full routing of that stage's database read -0.239
+# and -1.294 ns. Every net is therefore routed again here, and the antenna
+# nets that the new routes leave go to the routing stage's repair.
+global_route \
+    -congestion_iterations $congestion_passes \
+    -congestion_report_file $report_dir/5_1_congestion_final.rpt \
+    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+utl::report "Antenna nets on the final global routes: [check_antennas]"
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
