@@ -563,16 +563,18 @@ cause, are given in the following table. Runs are recorded in ``runs/``.
      - serious
      - Clock nets are marked special while the repair runs, which it
        skips, and only the diodes move in the legalization after it.
-       The signal nets' repair still costs 1.16 ns on lane 12's paths,
-       for a cause not yet read; open.
      - Run 26's global routes: 2,437 diodes, none on a clock net, setup
-       -2.155 ns at the end of the stage.
+       -2.155 ns at the end of the stage against -2.983 ns (before item
+       50's fix).
    * - 50
      - The hold mending on the global routes left hold worse than it found
        it (-0.437 to -1.340 ns at ss on run 26), on a scan path between
-       two lane gates that was not a violation before.
+       two lane gates that was not a violation before: its incremental
+       rounds rerouted a clock net into a detour up the short leg, and a
+       buffer behind it took 1.87 ns.
      - serious
-     - Open. No mending cell sits on a clock pin (read on run 26's
-       database); the worst hold path is now logged before and after the
-       mending.
-     - Run 26's global route stage log.
+     - Every net is routed again at the end of the global route stage;
+       the worst hold path is logged before and after the mending.
+     - Run 26's global routes: setup -1.294 ns and hold -0.239, -0.278
+       and -0.242 ns at the end of the stage, against -2.155 ns and
+       -1.325, -1.109 and -0.905 ns.

@@ -207,23 +207,32 @@ wire. Its figures at ss after each step are given in the following table.
 
 Two faults show. The hold mending made hold worse: the worst hold path
 after it runs along the scan chain from lane 11's ``spectrum_code`` to
-lane 10's, between two lane gates, and was not a violation before; its
-cause was not found. The antenna repair cost 2 ns of setup: 163 of its
-diodes sat on 102 clock nets, and the worst path afterwards has its launch
-clock behind ``delaybuf_81_clk``, a net of 58 loads (0.81 pF, 1.19 ns of
-slew) onto which the gate balance had moved taps, and a tap that drives
-0.26 pF of wire to lane 12's gate. Trial g took the diodes off the clock
-nets again and gave those nets jumpers instead: setup ended at -2.816 ns.
-Trial h, which became commit ``906ac2f``, keeps the clock nets out of the
-repair altogether (marked special while it runs) and legalizes only the
-diodes afterwards: 2,437 diodes, none on a clock net, and setup at the end
-of the stage -2.155 ns, hold -1.325, -1.109 and -0.905 ns. The repair of
-the signal nets still costs 1.16 ns of setup on lane 12's paths, for a
-cause not yet read.
+lane 10's, between two lane gates, and was not a violation before. The
+antenna repair cost 2 ns of setup, and 163 of its diodes sat on 102 clock
+nets. Trial g took those diodes off again and gave the clock nets jumpers
+instead: setup ended at -2.816 ns. Trial h (commit ``906ac2f``) keeps the
+clock nets out of the repair altogether, marked special while it runs,
+and legalizes only the diodes afterwards: 2,437 diodes, none on a clock
+net, and setup at the end of the stage -2.155 ns, hold -1.325, -1.109 and
+-0.905 ns.
+
+The cause of both losses was then read on trial h's database. The capture
+clock of the worst hold path passes ``clkbuf_split_254``, which took
+1.87 ns: its input net, driven by ``clkbuf_gate_37`` at (793, 613) um to
+loads at (664, 646) and (944, 599) um, had been rerouted by an
+incremental round into a detour of 242 guides that ran up to y = 1,262 um
+in the short leg, on met1 and met2. A full global routing of the same
+database read -1.294 ns of setup and -0.239, -0.278 and -0.242 ns of hold
+at ss, tt and ff, so commit ``914c344`` routes every net again at the end
+of the stage. The antenna nets that the new routes leave (391) go to the
+routing stage's antenna round. Trial i, which split the clock nets that
+the gate balance had loaded past the slew target (``delaybuf_81_clk``,
+58 taps) and balanced the gates again, stopped in the split with a Tcl
+error (``invalid command name "NULL"``) and was not pursued.
 
 The figures at the end of run 26's global route stage (commit
-``906ac2f``, build folder ``run26h``) are given in the following table
-against run 25's.
+``914c344``, build folder ``run26j``, from the tree stage of commit
+``090903e``) are given in the following table against run 25's.
 
 .. list-table::
    :header-rows: 1
@@ -232,37 +241,48 @@ against run 25's.
    * - Figure
      - Run 26
      - Run 25
-   * - Overflow
+   * - Overflow, first routing (summary table)
      - 0
      - 424
-   * - Setup at ss, first global routing
+   * - Overflow, final routing (congestion report)
+     - 105, in the lanes' centre
+     - not run
+   * - Setup at ss, first routing
      - -0.985 ns
      - -1.192 ns
    * - Setup at ss, end of stage
-     - -2.155 ns
+     - -1.294 ns
      - -1.815 ns
    * - Hold at ss, tt, ff, end of stage
-     - -1.325, -1.109, -0.905 ns
+     - -0.239, -0.278, -0.242 ns
      - +0.101, +0.008, -0.031 ns
    * - Hold delay cells
      - 195
      - 400 (the limit)
-   * - Antenna diodes
-     - 2,437
-     - 2,497
+   * - Antenna diodes; nets over the ratio at the end
+     - 2,437; 391
+     - 2,497; not read
+   * - Max slew violations (``5_1_electrical.rpt``)
+     - 1,013 pins, worst 2.30 ns against 0.5 ns
+     - not read
    * - Cells
      - 171,911
      - 161,797
 
-The end-of-stage figures are worse than run 25's, by the hold mending's
-and the antenna repair's losses above; the routing itself is the first
-without overflow since the block grew to full size.
+Setup at the end of the stage is 0.52 ns better than run 25's. The worst
+paths still run inside lane 12, from its own gate's registers to the
+work-value registers under an inferred gate, with the launch clock about
+1.6 ns after the capture clock, behind the gate balance's loaded tap net.
+The worst hold endpoints at ff are the input unit's write-data registers
+(``writer_wdata``, -0.24 ns), which the mending had treated on the
+detoured routes. No repair of slew follows the global routes, so the slew
+misses wait for the ECO stage.
 
 Not run
 =======
 
 Detailed routing, the ECO stage, the final and sign-off were not run on
-run 26: setup and hold on the global routes are too far off for a routing
-of about three hours to be worth its time. Gate-level simulation was not
+run 26: setup and hold on the global routes (-1.294 ns and -0.278 ns) are
+too far off for a routing of about three hours to be worth its time. Gate-level simulation was not
 run on the lane change; CI's coverage step passed on it (commit
 ``090903e``).

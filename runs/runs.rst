@@ -430,12 +430,13 @@ with placement estimates unless the row names global routes.
      - not run
      - 169,279 cells
    * - 26, global routes
-     - clock nets out of the antenna repair (commit ``906ac2f``), 30
-       congestion passes, hold mending, antenna repair
-     - -2.155 (-0.985 before repair)
+     - clock nets out of the antenna repair, every net routed again at the
+       end (commit ``914c344``), 30 congestion passes, hold mending,
+       antenna repair
+     - -1.294 (-0.985 before repair)
      - not read
-     - -0.905
-     - 0
+     - -0.242
+     - 0 first, 105 final (report)
      - not run
      - 171,911 cells
 

@@ -129,7 +129,7 @@ is not routed.
 
 Run 26 ([runs/26_junction_split.rst](runs/26_junction_split.rst), RTL of
 commit `1d82d64`, flow of commit `090903e` for the tree stage and of
-commit `906ac2f` for the global route stage) takes up three causes that
+commit `914c344` for the global route stage) takes up three causes that
 earlier runs left:
 - The placement estimate gave signal nets about two thirds of their
   routed capacitance (median 1.43 times over 4,649 nets of run 25), so
@@ -148,26 +148,30 @@ earlier runs left:
   placement probe found 318 overflow, none at the junction, against
   13,062 with the stacked pair on the same RTL and flow.
 
-Run 26's global routing has no overflow (run 25: 424), and setup at ss
-on the global routes is -0.985 ns before any repair there (run 25:
--1.192 ns). The gate balance now takes half steps (commit `090903e`),
+Run 26's first global routing shows no overflow in its summary (run 25:
+424), and the final one's congestion report lists 105, all in the lanes'
+centre and none at the junction. Setup at ss on the global routes is
+-0.985 ns before any repair there (run 25: -1.192 ns). The gate balance now takes half steps (commit `090903e`),
 which brought setup after the tree from -1.596 to -0.866 ns and hold
 there to +0.245, +0.069 and +0.031 ns at ss, tt and ff. The global route
-stage then loses timing in two steps: the hold mending left hold at
--1.340 ns at ss, on a scan path between two lane gates, and the antenna
-repair took setup to -2.983 ns, 163 of its diodes on clock nets. With the
-clock nets kept out of the repair (commit `906ac2f`) the stage ends at
--2.155 ns of setup and -1.325, -1.109 and -0.905 ns of hold at ss, tt and
-ff. The worst paths run inside lane 12, with the launch clock behind a
-gate-balance tap net of 58 loads and 1.19 ns of slew. Run 26 is not
-routed: setup and hold on its global routes are too far off for a
+stage then lost timing in its incremental rounds: the antenna repair put
+163 diodes on clock nets (commit `906ac2f` keeps clock nets out of it),
+and the hold mending's and the repair's rerouting sent some nets on long
+detours, one clock net up into the short leg and back. With every net
+routed again at the end of the stage (commit `914c344`) run 26's global
+route stage ends at -1.294 ns of setup at ss (run 25: -1.815 ns) and
+-0.239, -0.278 and -0.242 ns of hold at ss, tt and ff, with 391 antenna
+nets left to the routing stage. The worst paths still run inside lane 12,
+with the launch clock about 1.6 ns after the capture clock behind a tap
+net that the gate balance loaded with 58 taps (1.19 ns of slew). Run 26
+is not routed: setup and hold on its global routes are too far off for a
 detailed routing of about three hours.
 
 ![Run 26 after the tree stage, with the decision macros split across the junction, written by the tree stage](doc/figures/run26_tree_stage.png)
 
 The figures in the table below are still run 15's, the last routed and
 signed-off run. Run 26's tree and global-route figures, at commits
-`090903e` and `906ac2f`, are the latest of the committed flow.
+`090903e` and `914c344`, are the latest of the committed flow.
 
 The targets against the measured figures are given in the following table.
 
@@ -247,7 +251,8 @@ Closed:
   decision macros, stacked under the notch, left 181 um of the long leg's
   height for every net between the halves of the logic, and runs 17 to
   25 kept 384 to 1,383 overflow there. Split across the junction (commit
-  `85e528c`), they leave no overflow after 30 congestion passes. Runs
+  `85e528c`), they leave none at the junction after 30 congestion
+  passes (run 26). Runs
   18, 20 and 24's trials, a strip blockage, the macros at the first band,
   fences and one wide channel, had not helped.
 - Port registers (from run 14): after the tree each is brought within
@@ -293,10 +298,9 @@ Open:
   short of the +0.5 ns that routing has taken since run 12. Run 26 made
   the lane's `label` and `spectrum_code` change in the RTL and scaled the
   placement estimate to the routed loads, and its global routes read
-  -0.985 ns before any repair there and -2.155 ns at the end of the
-  stage, after its hold mending and antenna repair (see run 26 above);
-  its worst paths run inside lane 12 with the launch clock 1.6 ns after
-  the capture clock.
+  -0.985 ns before any repair there and -1.294 ns at the end of the
+  stage (see run 26 above); its worst paths run inside lane 12 with the
+  launch clock 1.6 ns after the capture clock.
 - The ECO stages have not written a routed database. On run 14's routing
   the repair stage gave 875 registers a later clock (useful skew,
   `flow/lib/useful_skew.tcl`), then reached +0.119 ns of setup at ss and
@@ -399,9 +403,6 @@ Known weaknesses, found by probes and not yet covered:
   earlier runs had proved equivalent; its proof log in that run was empty,
   so it is counted as a survivor. By the schedule the eight-point decision
   is never taken in the step right before a step that uses its choice.
-- On run 26's global routes the hold mending left hold worse than it found
-  it (-0.437 to -1.340 ns at ss), on a scan path between two lane gates,
-  for a cause not yet found.
 
 ## Use
 
