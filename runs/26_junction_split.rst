@@ -225,10 +225,17 @@ in the short leg, on met1 and met2. A full global routing of the same
 database read -1.294 ns of setup and -0.239, -0.278 and -0.242 ns of hold
 at ss, tt and ff, so commit ``914c344`` routes every net again at the end
 of the stage. The antenna nets that the new routes leave (391) go to the
-routing stage's antenna round. Trial i, which split the clock nets that
-the gate balance had loaded past the slew target (``delaybuf_81_clk``,
-58 taps) and balanced the gates again, stopped in the split with a Tcl
-error (``invalid command name "NULL"``) and was not pursued.
+routing stage's antenna round. Trial i split the clock nets that the gate
+balance had loaded past the slew target (``delaybuf_81_clk``, 58 taps)
+and balanced the gates again. It stopped in the split with a Tcl error
+(``invalid command name "NULL"``): the new buffers' names restarted at
+the tree stage's first split and met existing ones. Trial k numbered them
+on (84 nets split in three rounds) and left the gates' domains within
+0.318 ns of the clock's mean after the tree stage (0.990 ns without), at
+-0.921 ns of setup and +0.225, +0.076 and +0.031 ns of hold. Its first
+global routing read -2.531 ns of setup and -2.253 ns of hold at ss,
+against -0.985 and -0.437 ns without the splits, so it was not taken; why
+the split tree times so much worse on the global routes was not read.
 
 The figures at the end of run 26's global route stage (commit
 ``914c344``, build folder ``run26j``, from the tree stage of commit
