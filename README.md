@@ -163,7 +163,10 @@ route stage ends at -1.294 ns of setup at ss (run 25: -1.815 ns) and
 -0.239, -0.278 and -0.242 ns of hold at ss, tt and ff, with 391 antenna
 nets left to the routing stage. The worst paths still run inside lane 12,
 with the launch clock about 1.6 ns after the capture clock behind a tap
-net that the gate balance loaded with 58 taps (1.19 ns of slew). Run 26
+net that the gate balance loaded with 58 taps (1.19 ns of slew). A trial
+that split such nets and balanced the gates again left the domains within
+0.318 ns after the tree, but read -2.531 ns on its first global routing
+and was not taken. Run 26
 is not routed: setup and hold on its global routes are too far off for a
 detailed routing of about three hours.
 
