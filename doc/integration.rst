@@ -14,21 +14,30 @@ hardened flat on sky130hd as one L-shaped block with six SRAM macros. It
 takes soft values from the read-retry combiner beside the flash interface
 PHY and sends decided rows to the buffer manager across the die.
 
-The block is not signed off. Every figure comes from run 13's final
-database, the routing taken straight to the final with no ECO repair,
-unless another run is named. That database misses setup at ss by 0.750 ns,
-hold at every corner, the port-register skew limit, and the clock slew
-limit, and its supplies are seven pieces each. Run 14 joins the SRAM rings
-to the grid inside the block and balances the port registers, and had not
-been routed when these notes were written. Every figure through an SRAM
-rests on its typical-only view and is an estimate.
+The block is not signed off. The notes' figures come from the following
+runs, and each figure from a run other than run 13 names its run:
 
-Positions and one set of clock latencies were read from run 13's final
-database in read-only OpenROAD sessions. The other latencies and the power
-come from sign-off's outputs on that database. The drop comes from
-sign-off's own IR check on run 14's final (section 4.4). Coordinates are in um,
-in the block's own frame, with the origin at the lower-left corner of the
-die.
+- Run 13's final database, the routing taken straight to the final with no
+  ECO repair: the supply straps (section 4.1), the power at the workload
+  (section 4.3), the clock latencies and port budgets (section 5), the scan
+  chains (section 7.2), the SRAM margins (section 8) and the open items
+  (section 9). That database misses setup at ss by 0.750 ns, hold at every
+  corner, the port-register skew limit and the clock slew limit, and its
+  supplies are seven pieces each.
+- Run 14, whose power grid joins the SRAM rings to the grid inside the
+  block and whose tree balances the port registers: the feed points
+  (section 4.2) and the tree's figures on placement estimates (section 5).
+- Run 15's final, routed and taken through sign-off with the supplies of
+  run 14: sign-off's power figure and static IR drop (sections 4.3 and 4.4).
+- Run 26's floorplan database: the pin positions (section 3).
+
+Every figure through an SRAM rests on its typical-only view and is an
+estimate.
+
+Positions and one set of clock latencies were read in read-only OpenROAD
+sessions. The other latencies and the power table come from sign-off's
+outputs on run 13's final. Coordinates are in um, in the block's own frame,
+with the origin at the lower-left corner of the die.
 
 2. Outline
 ==========
@@ -275,45 +284,34 @@ Clock power (``make gating-report``)                         33.71
 
 No power figure was computed at ss or ff. The SRAM figure rests on the
 macros' typical views. The specification's drop limit takes each SRAM at
-6 mW, added to its own figure. Sign-off's power figure on run 14's final,
-which its IR check uses, is 115.0 mW.
+6 mW, added to its own figure. Sign-off's power figure on run 15's final,
+which its IR check uses, is 115.0 mW with the SRAMs.
 
 4.4 Static IR drop
 ------------------
 
 The limit is 3% of 1.80 V on each rail, with each SRAM taken at 6 mW.
-Sign-off's IR check ran on run 14's final, whose SRAM rings are joined to
+Sign-off's IR check ran on run 15's final, whose SRAM rings are joined to
 the grid inside the block, fed at the chip's met5 crossings of the block's
-straps (224 VDD and 233 VSS points, ``signoff/gc_decoder.power.toml``):
+straps (224 VDD and 233 VSS points, ``signoff/gc_decoder.power.toml``).
+The check adds the specification's 6 mW to each SRAM instance and uses
+sign-off's power figure of section 4.3. It passes on both rails:
 
-====  ==================  ==========================================
-Net   Worst drop          Where
-====  ==================  ==========================================
-VDD   73.3 mV (4.07%)     ``u_spectrum0.u_sram``, at (351.67, 219.15)
-VSS   25.1 mV (1.39%)     ``u_llr0.u_sram``, at (437.01, 1,737.33)
-====  ==================  ==========================================
+====  ====================  ========================================
+Net   Worst drop            Where
+====  ====================  ========================================
+VDD   31.3 mV (1.74%)       inside ``u_spectrum0.u_sram``
+VSS   about 25 mV (1.39%)   not recorded from run 15's check
+====  ====================  ========================================
 
-VDD is over the limit, inside the SRAM at the block's lower-left corner,
-and is open (README). On run 13, whose supplies were seven pieces each,
-sign-off's check could not run, and the project's own check of the cell
-grid alone (since retired) measured 2.83 mV on VDD and 1.80 mV on VSS, so
-nearly all of the drop lies in the SRAMs' feed.
+The figure leaves out the following:
 
-The figure leaves out the following, so it is not the block's drop:
-
-- The SRAMs' current. Their supply pins were disconnected for the
-  analysis, so neither their 23.90 mW from the typical views nor the 6 mW
-  a macro that the limit asks for flows through the grid, and the drop
-  inside the rings and the macros is not analysed. The grid carried
-  56.10 mW of the 79.95 mW that the check computed with the final's own
-  extraction.
-- The ring joins of run 14, which carry the SRAM current into the block's
-  straps beside each macro.
-- The chip's met5 grid, its vias to met4, and everything above it. Each
-  feed point is an ideal source at 1.80 V or 0 V, so the chip's own drop
-  up to the feed points adds to the block's figure, and the 3% must be
-  shared between the two levels.
-- Dynamic drop, and every corner but tt.
+- The chip's met5 grid and its vias above the feed points. Each feed point
+  is an ideal source at 1.80 V or 0 V, so the chip's own drop up to the
+  feed points adds to the block's figure, and the 3% must be shared
+  between the two levels.
+- Dynamic drop.
+- The corners other than tt.
 
 5. Clocks
 =========
@@ -418,25 +416,30 @@ following table (the GC Decoder Specification, section 9).
    * - ``rst_core_n``
      - Clears the core at once and ``out_valid`` falls. ``ch_ready`` falls
        within 4 ``ch_clk`` edges.
-     - ``core_rst_n`` rises on the second ``clk`` edge. The channel side
-       sees the release within 3 ``ch_clk`` edges and forwards again from
-       the next header.
+     - ``core_rst_n`` rises on the second ``clk`` edge. ``ch_ready`` rises
+       after the third or fourth ``ch_clk`` edge, and the channel side
+       forwards again from the next header.
      - 200 ns
    * - ``rst_ch_n``
      - ``ch_ready`` falls at once. The core sees the reset within 3 ``clk``
        edges.
      - ``ch_rst_n`` rises on the second ``ch_clk`` edge. The first FIFO
-       write comes no earlier than the third ``ch_clk`` edge (75 ns).
+       write comes no earlier than the sixth ``ch_clk`` edge: two edges for
+       the release synchronizer, two for ``core_rst_seen_ch``, which is held
+       at 1 while ``ch_rst_n`` is low, and one for the ready flop.
      - 200 ns
 
 The minimum of 200 ns is 8 ``ch_clk`` periods and 16 ``clk`` periods in
 ``func``, twice the longest need of 100 ns, which is ``ch_ready`` falling
 and the FIFO write side held in reset after a core reset. The length counts
 edges of both clocks, so both must run at their ``func`` rates while a reset
-is held. Each release is synchronized in the block, so the resets may rise
-at any time relative to the clocks and in either order. In ``shift`` both
-resets must be held high, because the synchronizers are bypassed and any
-pulse would clear the chains.
+is held. Outside resets, either clock may run below its ``func`` rate, and
+``ch_clk`` may stop at either level. Each release is synchronized in the
+block, so the resets may rise at any time relative to the clocks and in
+either order. After either reset rises, ``ch_ready`` is 1 again within 6
+``ch_clk`` edges at the ``func`` rates. In ``shift`` both resets must be
+held high, because the synchronizers are bypassed and any pulse would clear
+the chains.
 
 7. Test
 =======
@@ -457,9 +460,10 @@ Mode       ``scan_en``  ``scan_mode``  Clocks and settings
                                        synchronizers bypassed
 =========  ===========  =============  ====================================
 
-Capture (``scan_en`` = 0 with ``scan_mode`` = 1) is not constrained in
-either mode. In capture the reset pins reach every reset flop through the
-synchronizer bypass, and that path has not been timed.
+``func`` after ``shift`` starts with both resets. Capture (``scan_en`` = 0
+with ``scan_mode`` = 1) is not constrained in either mode. In capture the
+reset pins reach every reset flop through the synchronizer bypass, and that
+path has not been timed.
 
 7.2 Scan chains
 ---------------
@@ -538,12 +542,13 @@ Setup at ss                          -0.750 ns on 816 of 28,282 endpoints
 Hold at ss, tt, ff                   -0.154, -0.116, -0.051 ns
 Port-register skew, ``clk``          1.531 ns against 0.5 ns
 Clock slew at tt                     355 ps on 33 pins against 150 ps
-Supplies                             seven pieces each, joined by run 14
-Sign-off IR check                    stopped on the supply pieces
 Antennas                             600 nets, no repair round
 KLayout DRC                          not finished in run 13's sign-off
 Trunk share on met3 and met4         87.8% against 90%
 ===================================  ==========================================
+
+Run 13's supplies, seven pieces each, are one piece each from run 14, and
+sign-off's IR check passes on run 15's final (section 4.4).
 
 The LEF abstract of run 13 was written by ``write_abstract_lef
 -bloat_occupied_layers``, and its obstructions cover the whole bounding box

@@ -109,6 +109,9 @@ and outputs launched on the rising edge of the named clock.
      -
      - Scan chain outputs
 
+Outside resets, either clock may run below its ``func`` rate, and
+``ch_clk`` may stop at either level.
+
 3. Channel input
 ================
 
@@ -259,7 +262,9 @@ bypassed. The effect of each reset is given in the following table.
 
 No port accepts a transfer while the logic behind it is in reset. ``ch_ready``
 is 0 while ``rst_ch_n`` is low or the core reset is seen in the channel
-domain, and ``out_valid`` is 0 while ``rst_core_n`` is low.
+domain, and ``out_valid`` is 0 while ``rst_core_n`` is low. After either
+reset rises, ``ch_ready`` is 1 again within 6 ``ch_clk`` edges at the
+``func`` rates.
 
 6. Ordering at shared resources
 ================================
@@ -277,18 +282,19 @@ the schedule, so none depends on arbitration luck.
      - Outcome
    * - LLR slots (2)
      - A new codeword header while both slots hold codewords
-     - The header waits in the crossing FIFO and ``ch_ready`` falls when the
-       FIFO fills. A slot is freed when its codeword's level-3 row phase
-       ends. Slot 0 is filled when both are free, and of two full slots the
-       one filled first is decoded first.
+     - The header waits in the input unit's word register, and
+       ``ch_ready`` falls when the 8-entry FIFO behind it is full, so the
+       header and 8 payload words are taken. A slot is freed when its
+       codeword's level-3 row phase ends. Slot 0 is filled when both are
+       free, and of two full slots the one filled first is decoded first.
    * - LLR slots (2)
      - The last word of a codeword and ``rst_ch_n`` seen in the core
      - A codeword whose last word was written into the LLR buffer before the
        channel reset was seen in the core is complete and is decoded.
        Otherwise it is dropped. Words still in the crossing FIFO when the
-       reset arrives are lost with it, so a packet that ended up to about
-       six core cycles before the reset (longer while the FIFO is backed up)
-       may be dropped as well.
+       reset arrives are lost with it. A packet whose last word was
+       accepted 6 or more ``clk`` cycles before ``rst_ch_n`` falls is kept;
+       a later one may be dropped.
    * - Channel framing
      - A header and ``rst_core_n`` falling
      - A packet whose header was taken between ``rst_core_n`` falling and

@@ -37,7 +37,7 @@ The main figures of the block are given in the following table.
      - 4,096 code bits, 3,120 information bits
      - rate 0.76, designed distance 34
    * - Row decoder lanes (``LANES``)
-     - 16
+     - 14
      - accepted range 14 to 24
    * - Decode time per codeword
      - 1,520 cycles planned, 1,600 limit
@@ -390,9 +390,9 @@ wires, and the package ``gc_pkg`` holds ``LANES`` and the widths.
    * - ``u_feed`` (``gc_feed``)
      - LLR reads, capture at the macro pins, coset flip, lane broadcast
      - 700
-   * - ``u_lane[0..15]`` (``gc_lane``)
+   * - ``u_lane[0..13]`` (``gc_lane``)
      - Row decoder of section 4.2, label and spectrum codes
-     - 16 x 1,300
+     - 14 x 1,300
    * - ``u_collect`` (``gc_collect``)
      - Lane outputs to the label stream, spectrum buffer port 0
      - not estimated
@@ -438,8 +438,8 @@ and 64 writes on each decision macro, 128 port cycles against the loop's 80.
 6.2 Cycle budget
 ----------------
 
-The cycle budget of one codeword with 16 lanes is derived in the following
-table.
+The cycle budget of one codeword is derived for the planned 16 lanes in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +494,8 @@ the ``out_last`` beats of two consecutive codewords, over the pairs in which
 the second codeword's last channel word was accepted before the first
 codeword's ``out_last`` beat, with ``out_ready`` high during both drains. In
 such a pair the decoder, and not the channel, sets the pace. The first pair
-after a stall is not counted, because its decode waited for a decision slot.
+after a stall, whose second codeword's decode waited for a decision slot, is
+not counted.
 The limit is 1,600 cycles.
 
 The workload sends its 12 codewords three times. Four pass at the channel's
@@ -788,12 +789,15 @@ while it is held are derived in the following table.
 The longest need is 100 ns, and the specified 200 ns doubles it to leave
 margin for a synchronizer flop that resolves late. The release order needs
 no length. After ``rst_ch_n`` rises, the channel side can write the FIFO no
-earlier than the third ``ch_clk`` edge (75 ns), two for the release
-synchronizer and one for the ready flop, while the FIFO read side leaves
-reset within three ``clk`` edges (37.5 ns). After ``rst_core_n`` rises, the
-write side stays in reset until ``core_rst_seen_ch`` falls, which is later
-than the release of the read side. An output beat is offered only after a
-codeword has been received and decoded.
+earlier than the sixth ``ch_clk`` edge (125 to 150 ns at 40 MHz): two edges
+for the release synchronizer, two for ``core_rst_seen_ch``, which is held at
+1 while ``ch_rst_n`` is low, and one for the ready flop. The FIFO read side
+leaves reset within three ``clk`` edges (37.5 ns) of ``ch_rst_n`` rising.
+After ``rst_core_n`` rises, the write side stays in reset until
+``core_rst_seen_ch`` falls, which is later than the release of the read
+side. After either reset rises, ``ch_ready`` is 1 again within 6 ``ch_clk``
+edges at the ``func`` rates. An output beat is offered only after a codeword
+has been received and decoded.
 
 10. Modes and Test
 ==================
@@ -821,6 +825,8 @@ The modes are given in the following table.
      - Both clocks at 25 MHz, clock gates open, reset synchronizers
        bypassed, ``core_rst_seen_ch`` and ``ch_rst_seen_core`` forced to 0,
        resets held inactive
+
+``func`` after ``shift`` starts with both resets.
 
 10.2 Clock gating
 -----------------

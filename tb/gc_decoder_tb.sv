@@ -1674,7 +1674,8 @@ module gc_decoder_tb;
   // A pair counts for the figure when the second codeword's last word was
   // taken before the first one's last beat, with out_ready high during both
   // drains, and the same held for the pair before it. The first pair after a
-  // stall is left out, since its decode waited for a decision slot.
+  // stall, whose second codeword's decode waited for a decision slot, is left
+  // out.
   task automatic report_workload();
     longint interval;
     longint worst;
