@@ -390,6 +390,15 @@ Open:
   `runs/02_mutant_baseline.rst`.
 
 Known weaknesses, found by probes and not yet covered:
+- The feed points of sign-off's IR check (`signoff/gc_decoder.power.toml`,
+  224 VDD and 233 VSS points) were last generated at commit `960e399`,
+  before run 14, and run 15's check used them. On the floorplan database
+  built at commit `b1012d4` (run 26's floorplan, the decision macros split
+  across the junction), `scripts/power_sources.py` gives 224 VDD and 235
+  VSS points, and 22 VDD and 30 VSS of the committed points lie where that
+  floorplan has no strap of their net, 44 of them over the decision
+  macros' new places. They must be generated again (`make power-sources`) before the
+  next IR sign-off; they were not regenerated here.
 - Zero-delay simulation cannot show a `ch_ready` that falls between clock
   edges.
 - No mode with `scan_mode` = 1 and `scan_en` = 0 (capture) is in the
