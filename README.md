@@ -372,9 +372,10 @@ Open:
   minutes 26 seconds on commit `1f4b650` and 36 minutes 10 seconds on
   commit `26dcc4d`, 31 minutes 7 seconds on commit `620e930`, 35
   minutes 56 seconds on commit `6bc3baf`, 31 minutes 11 seconds on
-  commit `090903e` and 34 minutes 16 seconds on commit `914c344` (all
-  steps passed), the last seven beside a detailed routing, a placement
-  trial or a tree or global route stage, against an aim of 20 minutes.
+  commit `090903e`, 34 minutes 16 seconds on commit `914c344` and 25
+  minutes 26 seconds on commit `b1012d4` (all steps passed), the seven
+  before the last beside a detailed routing, a placement trial or a tree
+  or global route stage, against an aim of 20 minutes.
   Synthesis and global placement take most of it; the function checks
   run beside them.
 - Size: 88,011 synthesized cells with the lane retiming of run 26 (86,052
